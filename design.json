@@ -1,0 +1,39 @@
+{
+  "top": "omolon_l1i",
+  "files": [
+    "rtl/l1i_sram_256x128.sv",
+    "rtl/l1i_sram_256x64.sv",
+    "rtl/l1i_sram_128x64.sv",
+    "rtl/l1i_clock_gate.sv",
+    "rtl/l1i_predecode.sv",
+    "rtl/l1i_state.sv",
+    "rtl/l1i_fetch_queue.sv",
+    "rtl/l1i_lookup.sv",
+    "rtl/l1i_miss.sv",
+    "rtl/l1i_snoop.sv",
+    "rtl/l1i_csr.sv",
+    "rtl/omolon_l1i.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "cfg_clk", "period_ns": 2.352, "target_ns": 2.352}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "omolon_l1i_tb",
+    "files": ["tb/l1i_reference.sv", "tb/omolon_l1i_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/l1i_reference.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Prophet: A Speculative Multi-threading Execution Model with Architectural Support Based on CMP"]}
+}

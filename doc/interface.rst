@@ -1,0 +1,437 @@
+Omolon-L1I interface
+====================
+
+Omolon-L1I is the instruction cache of one core. This document gives what is seen at its ports and in its
+registers, in enough detail to verify the block from the outside. Cycle numbers count clk edges. A transfer
+"in cycle n" is one whose valid and ready are both high during cycle n and which is taken at the clk edge that
+ends cycle n. Signals from the block are registered unless the text says otherwise.
+
+Ports
+-----
+
+Every port but the AXI4-Lite group and cfg_rst_n belongs to clk. The AXI4-Lite group and cfg_rst_n belong to
+cfg_clk, which is clk divided by two outside the block, with its rising edges on rising edges of clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - cfg_clk
+     - in
+     - 1
+     - configuration clock, 425 MHz, synchronous to clk
+   * - rst_n
+     - in
+     - 1
+     - synchronous core reset, active low
+   * - cfg_rst_n
+     - in
+     - 1
+     - synchronous configuration reset, active low, on cfg_clk
+   * - fetch_req_valid
+     - in
+     - 1
+     - a fetch request is offered
+   * - fetch_req_ready
+     - out
+     - 1
+     - the block can take a request in this cycle
+   * - fetch_req_addr
+     - in
+     - [39:5]
+     - physical address of the 32-byte fetch block
+   * - fetch_flush
+     - in
+     - 1
+     - drop every request taken before this cycle
+   * - fetch_rsp_valid
+     - out
+     - 1
+     - one response, in request order; there is no ready
+   * - fetch_rsp_addr
+     - out
+     - [39:5]
+     - the address of the request that this response answers
+   * - fetch_rsp_data
+     - out
+     - [255:0]
+     - the fetch block, byte k in bits [8k+7:8k]; zero when retry is set
+   * - fetch_rsp_predecode
+     - out
+     - [31:0]
+     - length bits in [15:0] and branch bits in [31:16]; zero when retry is set
+   * - fetch_rsp_retry
+     - out
+     - 1
+     - the request was squashed and must be fetched again
+   * - miss_valid
+     - out
+     - 1
+     - a line request to the cluster L2
+   * - miss_ready
+     - in
+     - 1
+     - the L2 takes the miss request
+   * - miss_addr
+     - out
+     - [39:5]
+     - line address in [39:6], critical half in [5]
+   * - miss_id
+     - out
+     - 1
+     - miss-status entry that the refill beats must carry
+   * - refill_valid
+     - in
+     - 1
+     - one 256-bit refill beat; always taken
+   * - refill_id
+     - in
+     - 1
+     - miss_id of the miss that the beat answers
+   * - refill_data
+     - in
+     - [255:0]
+     - 32 bytes of the line, byte order as fetch_rsp_data
+   * - snoop_valid
+     - in
+     - 1
+     - a snoop, sent only with a credit
+   * - snoop_addr
+     - in
+     - [39:6]
+     - line address written by another agent
+   * - snoop_credit
+     - out
+     - 1
+     - one snoop credit returned
+   * - snoop_ack
+     - out
+     - 1
+     - the oldest unacknowledged snoop is complete
+   * - axi_awvalid, axi_awready
+     - in, out
+     - 1, 1
+     - write address handshake
+   * - axi_awaddr
+     - in
+     - [7:0]
+     - write byte address
+   * - axi_wvalid, axi_wready
+     - in, out
+     - 1, 1
+     - write data handshake
+   * - axi_wdata, axi_wstrb
+     - in
+     - [31:0], [3:0]
+     - write data and byte strobes
+   * - axi_bvalid, axi_bready
+     - out, in
+     - 1, 1
+     - write response handshake
+   * - axi_bresp
+     - out
+     - [1:0]
+     - OKAY (00) or SLVERR (10)
+   * - axi_arvalid, axi_arready
+     - in, out
+     - 1, 1
+     - read address handshake
+   * - axi_araddr
+     - in
+     - [7:0]
+     - read byte address
+   * - axi_rvalid, axi_rready
+     - out, in
+     - 1, 1
+     - read data handshake
+   * - axi_rdata, axi_rresp
+     - out
+     - [31:0], [1:0]
+     - read data and response
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable; also the test enable of every clock gate
+   * - scan_in
+     - in
+     - [7:0]
+     - scan chain inputs
+   * - scan_out
+     - out
+     - [7:0]
+     - scan chain outputs (chains invert); low in the RTL, driven once the chains are stitched
+
+Fetch
+-----
+
+A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does
+not depend on fetch_req_valid. It is low while the fetch queue is full, while a fill is waiting for or holding
+the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
+that samples it high. Every request taken gets exactly one response unless a flush drops it, and responses leave
+in the order of their requests, one per cycle at most.
+
+A response with fetch_rsp_retry low carries the 32-byte block at fetch_rsp_addr and its 32 predecode bits. A
+response with fetch_rsp_retry high carries zero data and predecode, and tells the front end to fetch that
+address again. Retry is set exactly when the request was squashed, as defined under Snoops and under
+Invalidate-all. A parity error or a disabled cache never causes a retry.
+
+A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
+response in cycle a+3. The specification's bound is four cycles. Older requests that miss hold younger hits
+behind them, because responses keep request order. A fill waits until every taken request has read the tag
+memories, so it never delays a request that was already taken.
+
+Data and predecode of a response are those of the line as held by the L2 at some time between the request and
+the response, and never older than a write whose snoop was acknowledged before the request was taken (see
+Snoops for the exact rule).
+
+Predecode bits
+--------------
+
+The block holds 16 parcels of 16 bits, parcel i in data bits [16i+15:16i]. Each parcel is decoded as if an
+instruction of the RISC-V RV64GC encoding began there, so the bits do not depend on where the block's first
+instruction starts. The front end chains instruction boundaries from its entry parcel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bit
+     - set when parcel i, read as the start of an instruction, is
+   * - length, [i]
+     - the low half of a 32-bit instruction: parcel bits [1:0] are 11
+   * - branch, [16+i]
+     - a 32-bit BRANCH (opcode 1100011), JAL (1101111) or JALR (1100111 with bits [14:12] equal to 000);
+       or a 16-bit C.J (bits [15:13] = 101, [1:0] = 01), C.BEQZ (110, 01), C.BNEZ (111, 01), C.JR or C.JALR
+       (bits [15:12] = 1000 or 1001, [11:7] not zero, [6:2] zero, [1:0] = 10)
+
+Every field that decides a bit lies in parcel i itself, so a 32-bit instruction that begins in parcel 15 is
+decoded from that parcel alone. C.JAL is not decoded, since RV64 gives its encoding to C.ADDIW. The reserved
+encodings of 48 bits and more also have 11 in bits [1:0], and read as 32-bit.
+
+Flush
+-----
+
+fetch_flush is sampled at a clk edge together with any request taken at that edge. Every request taken at an
+earlier edge whose response has not yet appeared on the port is dropped and gets no response. The request
+taken at the same edge as the flush is kept. A response shown in the flush cycle itself counts as delivered,
+and fetch_rsp_valid is low in the cycle after the flush unless that response is kept. Misses that are already
+allocated are still sent and their fills still complete, and a later request to the same line may join them.
+
+Misses and refills
+------------------
+
+A lookup that misses sends at most one miss per line. A line never has two misses outstanding, and a lookup that
+finds its line in an outstanding miss joins it. miss_valid, miss_addr and miss_id hold until the cycle in which
+miss_ready is high. miss_addr[5] names the half that the request wanted, and the L2 returns that half first.
+
+The L2 returns two beats for each miss, on refill_valid with the miss's refill_id, starting at the earliest in
+the cycle after the miss was taken. The first beat is the half named by miss_addr[5] and the second is the other
+half. Beats of the two miss-status entries may interleave. The block takes every beat, so refill has no ready.
+A miss_id is not reused before both of its beats have arrived and its fill has ended.
+
+The L2 must order a miss after every write to the line whose snoop it has sent to this block. A miss taken
+after that snoop was sent returns the new data. This duty is the cluster's, and the block cannot detect a
+breach of it.
+
+Two misses may target one set. Their fills run one at a time. Each chooses its victim in its first fill cycle,
+the first invalid way (lowest number first) or else the pseudo-LRU way, so the second fill never overwrites
+the first's line while another way is invalid.
+
+Pseudo-LRU
+----------
+
+Each set has three bits. Bit 0 points at the pair to replace (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 at
+the way within pair 0 to 1 and bit 2 at the way within pair 2 to 3. A hit or a fill of way w makes every bit on
+its path point away from w. The bits reset to zero.
+
+Snoops
+------
+
+The cluster holds 16 snoop credits for this block after every core reset. It sends snoop_valid only while it
+holds a credit and spends one with each snoop. The block returns one credit, as a single-cycle pulse on
+snoop_credit, for each snoop that leaves its queue for the mirror lookup, and never more than one per cycle or
+more than it has received.
+
+Each snoop gets one snoop_ack pulse, in the order of the snoops. A snoop sent in cycle s without contention is
+acknowledged in cycle s+3. The specification's bound is five cycles. Snoops queue behind older snoops, and a
+lookup is held for one cycle by the fourth cycle of a fill, which writes the mirror memories.
+
+A snoop whose acknowledge comes in cycle k resolves its mirror lookup in cycle k-1. In that cycle it clears the
+valid bit of every way that holds its line, and squashes every in-flight entry on its line, whether the lookup
+hit or missed. For a request taken in cycle a with its response in cycle r, this means the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - acknowledge cycle k of a snoop to the request's line
+     - outcome
+   * - k <= a+1
+     - the request is not squashed; its lookup sees the line invalid and its data is from after the write
+   * - a+2 <= k <= r
+     - the request is squashed: its response has retry set
+   * - k > r
+     - the response left before the acknowledge and may carry either version
+
+A miss-status entry that a snoop squashes stops taking joins and fills nothing, and its line is left invalid.
+A request to a line whose miss-status entry is squashed waits, and is looked up again once that entry is free,
+so it always misses again and gets the new data.
+
+A core reset drops queued snoops without an acknowledge. The cluster must treat every snoop to this block that
+is pending, or that it would send while rst_n is low, as acknowledged, because no line survives the reset.
+
+Fills against snoops
+--------------------
+
+A fill takes four cycles once both beats are in and every taken request has been looked up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - fill cycle
+     - memory work
+     - a snoop to the filled line that resolves in this cycle
+   * - 1
+     - victim valid bit cleared; data half 0 written; predecode and tag rows read
+     - the fill is squashed and the victim stays invalid
+   * - 2
+     - data half 1 written; predecode row for half 1 read
+     - the same
+   * - 3
+     - predecode row for half 0 written back
+     - the same
+   * - 4
+     - predecode half 1, tag row and mirror row written; valid bit set unless squashed or sampled disabled
+     - the same; mirror lookups are held in this cycle
+   * - after
+     - none
+     - the mirror lookup finds the line and clears its valid bit
+
+Invalidate-all
+--------------
+
+A write of 1 to COMMAND.INVALIDATE_ALL clears every valid bit in one clk cycle, and squashes every request then
+in flight and every miss-status entry, including a fill in progress, whose victim then stays invalid. It takes
+effect in the clk domain within four clk cycles after the cycle in which the write is taken. Requests taken
+after that get no retry from it, and find every line invalid.
+
+Cache enable
+------------
+
+With CONTROL.CACHE_ENABLE low, every lookup misses, and a miss is served from its refill beats with no memory
+write. The enable is sampled once, before a fill's first cycle, and that sample decides every write of that fill
+and its valid bit. A change of the enable takes effect within four clk cycles after the write is taken.
+
+Parity
+------
+
+Each tag and mirror way holds 27 tag bits and a parity bit, the exclusive OR of the tag bits. With
+CONTROL.PARITY_ENABLE high, a valid way whose tag parity is wrong in a fetch lookup misses and has its valid bit
+cleared, and a valid way whose mirror parity is wrong in a snoop lookup has its valid bit cleared, since it might
+hold the snooped line. Each lookup that finds at least one such way adds one to PARITY_ERRORS. With
+PARITY_ENABLE low, parity is neither checked nor counted.
+
+Configuration registers
+-----------------------
+
+The AXI4-Lite slave has 8-bit addresses and 32-bit data, with no protection signals. A write is taken when
+axi_awvalid and axi_wvalid are both high, in a cycle in which axi_awready and axi_wready are high together, and
+its response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
+least two cfg_clk cycles apart. A read is taken when axi_arvalid and axi_arready are high, and axi_rvalid rises in
+the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map
+gets SLVERR (2'b10) and has no effect; mapped ones get OKAY. A read and a write taken in the same cycle on one
+register return the value from before the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 66
+
+   * - offset
+     - register
+     - access
+     - fields
+   * - 0x00
+     - CONTROL
+     - RW
+     - [0] CACHE_ENABLE, reset 1; [1] PARITY_ENABLE, reset 1; other bits read 0
+   * - 0x04
+     - COMMAND
+     - W
+     - [0] INVALIDATE_ALL, [1] CLEAR_PARITY_ERRORS, [2] CLEAR_SQUASHES; a 1 starts the action once; reads 0
+   * - 0x08
+     - PARITY_ERRORS
+     - R
+     - lookups that found a parity error since reset or the last clear, wrapping at 2^32
+   * - 0x0C
+     - SQUASHES
+     - R
+     - snoop lookups that squashed at least one in-flight entry, wrapping at 2^32
+   * - 0x10
+     - ERROR_INJECT
+     - RW
+     - [0] TAG_PARITY, [1] MIRROR_PARITY; while set, the next tag (or mirror) row written by a fill gets the
+       filled way's parity bit inverted, and the bit then clears itself
+
+The two counters run on clk and count every clk-cycle event. A counter read returns a value from no more than
+four clk cycles before the read was taken. A clear takes effect within four clk cycles after its write.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each may be asserted alone at any time.
+
+rst_n resets the core domain. From the cycle after an edge that samples rst_n low, fetch_req_ready,
+fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and refill beats and snoops are ignored. Every
+line is invalid afterwards, every queue is empty, and outstanding requests, misses and snoops are dropped without
+response, refill or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset
+its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. The first
+request may be taken in the cycle after the first edge that samples rst_n high. CONTROL keeps its value. The two
+counters and the ERROR_INJECT bits are core-domain state, kept beside the events they serve, so they clear.
+
+cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
+axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
+then follows, and the cache keeps running. The counters and ERROR_INJECT, being core-domain state, keep their
+values. A command taken in the cycle that first samples cfg_rst_n low may be lost or may still act once.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - fetch and snoop on one line, the snoop resolving before, during or after the fetch's lookup
+     - as in the table under Snoops
+   * - a fetch looked up while its line's beat is in the cycle after the pins, on its way to the refill buffer
+     - the fetch joins and takes that beat in the same cycle, as if the buffer held it
+   * - a fetch to a line whose miss is outstanding
+     - joins the miss and returns with its critical or second beat
+   * - a fetch to a line whose miss-status entry is squashed
+     - waits until the entry is free, then misses again
+   * - two misses to one set
+     - both proceed; fills one at a time, victims as under Misses and refills
+   * - flush while a response is in the response register
+     - the response is dropped unless it is on the port in the flush cycle
+   * - flush while a miss is outstanding
+     - the miss and its fill complete; the waiting requests are dropped
+   * - invalidate-all during a fill
+     - the fill is squashed; its victim stays invalid
+   * - cache enable changed during a fill
+     - the sample taken before fill cycle 1 decides the whole fill
+   * - AXI read and write to one register in one cycle
+     - the read returns the old value
+   * - rst_n alone
+     - as under Resets; CONTROL keeps its value, the counters and ERROR_INJECT clear
+   * - cfg_rst_n alone
+     - CONTROL returns to its reset value; fetch, miss and snoop traffic continue
