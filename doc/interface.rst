@@ -185,8 +185,9 @@ Invalidate-all. A parity error or a disabled cache never causes a retry.
 
 A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
 response in cycle a+3. The specification's bound is four cycles. Older requests that miss hold younger hits
-behind them, because responses keep request order. A fill waits until every taken request has read the tag
-memories, so it never delays a request that was already taken.
+behind them, because responses keep request order. A fill waits until every taken request has been looked up
+once, so it never delays a request that was already taken. A request that must wait for a miss-status entry (its
+line's entry is squashed, or none is free) is looked up again once an entry frees, which may be after a fill.
 
 Data and predecode of a response are those of the line as held by the L2 at some time between the request and
 the response, and never older than a write whose snoop was acknowledged before the request was taken (see
@@ -250,7 +251,8 @@ Pseudo-LRU
 
 Each set has three bits. Bit 0 points at the pair to replace (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 at
 the way within pair 0 to 1 and bit 2 at the way within pair 2 to 3. A hit or a fill of way w makes every bit on
-its path point away from w. The bits reset to zero.
+its path point away from w. Every lookup that hits updates them, even when its request is squashed in the same
+cycle, and a fill updates them in its fourth cycle when it installs its line. The bits reset to zero.
 
 Snoops
 ------
@@ -291,7 +293,9 @@ is pending, or that it would send while rst_n is low, as acknowledged, because n
 Fills against snoops
 --------------------
 
-A fill takes four cycles once both beats are in and every taken request has been looked up.
+A fill takes four cycles once both beats are in and every taken request has been looked up. A miss that is
+squashed, or that finds the cache disabled, by the time its last beat is stored runs no fill, and its entry frees
+at once.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +341,14 @@ Parity
 Each tag and mirror way holds 27 tag bits and a parity bit, the exclusive OR of the tag bits. With
 CONTROL.PARITY_ENABLE high, a valid way whose tag parity is wrong in a fetch lookup misses and has its valid bit
 cleared, and a valid way whose mirror parity is wrong in a snoop lookup has its valid bit cleared, since it might
-hold the snooped line. Each lookup that finds at least one such way adds one to PARITY_ERRORS. With
-PARITY_ENABLE low, parity is neither checked nor counted.
+hold the snooped line. Each lookup that finds at least one such way adds one to PARITY_ERRORS. Every lookup is
+checked, including those of squashed requests and those made while the cache is disabled. With PARITY_ENABLE low,
+parity is neither checked nor counted.
+
+A fill writes the mirror row from the tag row it read in its first cycle, with its own way merged in. A wrong
+parity bit in the other way of a tag row is therefore copied into the mirror row, and a wrong bit in the other way
+of a mirror row is overwritten. An ERROR_INJECT bit clears when its row is written, also by a fill squashed during its four cycles,
+which still writes the tag and mirror rows but leaves the way invalid.
 
 Configuration registers
 -----------------------
@@ -374,7 +384,8 @@ register return the value from before the write.
    * - 0x0C
      - SQUASHES
      - R
-     - snoop lookups that squashed at least one in-flight entry, wrapping at 2^32
+     - snoop lookups that squashed at least one in-flight entry not squashed before, wrapping at 2^32; a
+       response already on the port is not in flight
    * - 0x10
      - ERROR_INJECT
      - RW

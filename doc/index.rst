@@ -1,0 +1,13 @@
+Omolon-L1I
+==========
+
+Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on ASAP7 at 850 MHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   models
+   design_review

@@ -1,0 +1,114 @@
+Omolon-L1I integration notes
+============================
+
+Omolon-L1I is delivered as one hardened block, omolon_l1i, placed once beside each of the eight cores. These
+notes list what the core and cluster around it must provide. The ports and registers are specified in the
+interface document (Omolon-L1I interface), and the design itself in the specification (Omolon-L1I
+specification).
+
+Clocks
+------
+
+The block has two clock pins. clk is the 850 MHz core clock. cfg_clk is clk divided by two outside the block,
+with its rising edges on rising edges of clk. The block times the two as synchronous clocks, edge-aligned at its
+pins, and paths between them are ordinary timed paths with no synchronizer. The parent must therefore deliver both
+from one source with the same latency at the pins, and time the two together. Any difference in arrival between
+the pins adds directly to the paths that cross between the domains.
+
+The AXI4-Lite ports and cfg_rst_n are timed against cfg_clk, with 1,200 ps outside the block. Every other
+signal port is timed against clk, with 470 ps outside the block on the fetch interfaces and 590 ps on miss,
+refill, snoop and rst_n. In scan shift both clock pins run at 100 MHz.
+
+Resets
+------
+
+Both resets are synchronous and active low. rst_n must be driven from the clk domain and cfg_rst_n from the
+cfg_clk domain, each from a register, so that assertion and release meet the block's input budgets.
+
+A core reset (rst_n) empties the block and invalidates every line. The parent must do the following with it.
+
+* Reset the cluster's miss, refill and snoop endpoints for this core with rst_n, so that no transfer from before
+  the reset arrives after it.
+* Restart the cluster's snoop credit count for this core at 16. The block returns no burst of credits after
+  reset.
+* While rst_n is low, treat every snoop to this core that is pending, or that would be sent, as acknowledged. The
+  block drops its queued snoops without an acknowledge, and other cores' stores must not wait for them.
+* Have the front end cancel its outstanding fetches. Requests taken before the reset get no response.
+
+A configuration reset (cfg_rst_n) may be asserted alone. It returns the configuration slave to its reset state
+while the cache keeps running, and does not need the core or the cluster to be reset.
+
+Cluster L2 and snoops
+---------------------
+
+The L2 must order a miss after every write whose snoop it has already sent to this block. A store counts as
+visible from the moment its snoop is sent, and a miss taken after that must return the new data. The block
+cannot detect a breach of this rule, and a breach lets a stale line into the cache after the snoop's
+acknowledge.
+
+The L2 returns both beats of each miss with the miss's refill_id, requested half first, and the refill channel
+has no ready. Snoops are sent only against credits, 16 per core. Both rules are given in full in the interface
+document, sections Misses and refills and Snoops.
+
+Power
+-----
+
+The block has no power pins at its edge. It is fed only from the package's 50 um bump array over it, centred on
+the block, with VDD where the sum of a bump's column and row indices is even and VSS where it is odd. Each bump
+has a 20 um pad. The block's feed points are the crossings of the net's M9 and M8 straps under each pad, on M9.
+The package must place the bumps exactly so, and must not route over the block, since M8 and M9 there carry the
+block's grid.
+
+The block's IR limit is 3% per rail at 1.25 times the power-virus power, measured from these feed points to the
+cells. This is the block's own share. Drops in the bumps, the package and any grid that the parent adds lie
+outside it and add to it, so the parent must budget them from the chip's total. The virus-load IR map in the
+hand-off shows where the block's drop falls.
+
+Pins
+----
+
+The north edge carries, from west to east, the fetch request, the fetch response, the refill, the miss and the
+snoop interfaces, each bus in the neighbour's bit order. The west edge carries the AXI4-Lite, control and test
+pins, from north to south. The exact order is in flow/pin_order.txt, written from the neighbours' interface
+definitions and read by the pin placement. The neighbours must keep the same order at their own edges, and a change on either side means that the
+pins are placed again. The order file is delivered with the layout.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the signed-off database into build/handoff/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - the layout of the block
+   * - LEF
+     - the abstract with pins and obstructions on every layer
+   * - Liberty
+     - the block's timing model at the sign-off corners
+   * - netlist
+     - the final Verilog netlist with scan chains
+   * - SPEF
+     - the extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints for the func and shift modes
+   * - pin order
+     - flow/pin_order.txt as placed
+   * - IR map
+     - the static drop per rail under the virus load
+
+The fakerams have typical-only timing and power views, so timing and power figures near the macros are
+estimates, and so is the Liberty model that rests on them.
+
+Scan
+----
+
+The block has eight scan chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) hold the clk flops, and chain 7
+holds every cfg_clk flop, so no chain crosses a clock domain. The ASAP7 scan flop has only an inverted output,
+so the value inverts at every flop of a chain. The test tool must take the inversions from the hand-off netlist.
+scan_en enables shift on every chain and is also the test enable of every clock gate. scan_out is driven only once
+the chains are stitched, and is low in the RTL.

@@ -1,0 +1,671 @@
+Omolon-L1I specification
+========================
+
+Omolon-L1I is the 32 KB, four-way L1 instruction cache of one core. On a hit it returns one 32-byte fetch
+block with 32 predecode bits per cycle. Misses go to the cluster L2 and come back as two 256-bit beats,
+critical beat first. The cache stays coherent with data-side writes through a snoop lookup in a mirror copy of
+its tags, which invalidates the line and squashes every in-flight fetch, miss and fill on it before the snoop is
+acknowledged. Code that any core writes, its own included, is therefore fetched fresh after that
+acknowledge.
+
+The block is one flat module, omolon_l1i, on ASAP7 with a core clock of 850 MHz (1,176 ps). It holds fourteen
+SRAM macros and about 48,000 placed cells (an estimate until the trial synthesis). What is seen at the ports
+and in the registers is given in the interface document (Omolon-L1I interface), and this document says how the
+block is built to meet it.
+
+Organization
+------------
+
+Lines are 64 bytes, so the cache has 128 sets of four ways. A fetch address splits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - use
+   * - [39:13]
+     - tag, 27 bits
+   * - [12:6]
+     - set index
+   * - [5]
+     - half of the line, which is the 32-byte fetch block
+   * - [4:0]
+     - byte within the block, not sent to the cache
+
+Every memory is a single-port ASAP7 fakeram behind a wrapper, instantiated in the top module under a fixed name
+so that the floorplan script can find it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 12 30
+
+   * - instances
+     - wrapper
+     - kit macro
+     - row address
+     - row contents
+   * - u_data_wayN_lo, u_data_wayN_hi for N = 0 to 3
+     - l1i_sram_256x128
+     - fakeram_256x128
+     - {set, half}
+     - bytes 0 to 15 (lo) or 16 to 31 (hi) of one way's block
+   * - u_predecode_ways01, u_predecode_ways23
+     - l1i_sram_256x64
+     - fakeram_256x64
+     - {set, half}
+     - predecode bits of two ways
+   * - u_tag_ways01, u_tag_ways23
+     - l1i_sram_128x64
+     - fakeram7_128x64
+     - set
+     - tag and parity of two ways
+   * - u_mirror_ways01, u_mirror_ways23
+     - l1i_sram_128x64
+     - fakeram7_128x64
+     - set
+     - the same contents as the tag rows
+
+In a {set, half} row address the set is in bits [7:1] and the half in bit [0]. Data bytes keep the port's
+order, with byte k of the macro's 16 in bits [8k+7:8k]. The paired macros hold the even way in row bits [31:0]
+and the odd way in [63:32]. A predecode way is laid out as fetch_rsp_predecode, with length bits in [15:0] and
+branch bits in [31:16]. A tag way holds the tag in [26:0], its parity (the exclusive OR of the tag bits) in
+[27], and zeros in [31:28].
+
+The fakerams have no write mask. A fill therefore reads a paired row, merges its own way and writes the row
+back. The kit ships no usable simulation model for fakeram7_128x64, so the project keeps its own behavioural
+model with the LEF's pins.
+
+The 512 valid bits and the pseudo-LRU bits (three per set, 384 in all) are flip-flops in l1i_state. The LRU
+encoding and its update rule are given in the interface document, section Pseudo-LRU.
+
+The predecoder decodes each of the 16 parcels of a block as if an instruction began there, so its bits do not
+depend on where the first instruction of the block starts. The opcodes and the bit order are given in the
+interface document, section Predecode bits. Decoding works on one 256-bit beat without any chain between
+parcels, which keeps it inside one cycle.
+
+Units
+-----
+
+Every unit is one SystemVerilog module in its own file under rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - omolon_l1i
+     - ports, memory wrappers, clock gates and reset registers
+   * - l1i_fetch_queue
+     - FQ_DEPTH entries, each holding one accepted request until its response leaves, with its address, state and,
+       once known, its 288-bit block, and returning responses in request order
+   * - l1i_lookup
+     - memory port arbitration, stages F1 to F3, tag compare, parity check, way select, hit and miss decision
+   * - l1i_miss
+     - two miss-status entries, the miss channel, two refill buffers of one line each, and the fill sequencer
+   * - l1i_predecode
+     - length and branch bits for one 256-bit beat
+   * - l1i_snoop
+     - 16-entry snoop queue, credit return, stages S1 to S3, squash broadcast and acknowledge
+   * - l1i_state
+     - valid and pseudo-LRU flip-flops with the fetch and snoop read ports and every update port
+   * - l1i_csr
+     - AXI4-Lite slave on cfg_clk for the enables, invalidate-all and the counter reads
+   * - l1i_sram_256x128, l1i_sram_256x64, l1i_sram_128x64
+     - wrappers for the fakerams
+   * - l1i_clock_gate
+     - wrapper for the ASAP7 integrated clock gate
+
+The parity and squash counters run on clk beside their events, and l1i_csr reads them over an ordinary timed
+path. FQ_DEPTH is 8. It will be set between 6 and 12 after the trial synthesis, to
+bring the placed cell count nearest 48,000.
+
+Fetch pipeline
+--------------
+
+A request is accepted at the clk edge that samples fetch_req_valid and fetch_req_ready both high, which ends
+cycle 0, and it takes a fetch-queue entry at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - cycle
+     - work
+   * - F1
+     - 1
+     - the oldest request not yet looked up drives address and enables to the tag, data and predecode macros
+   * - F2
+     - 2
+     - macro outputs, tag compare and parity on four ways, valid bits, way select of 256 data and 32 predecode
+       bits, and a compare of the line with both miss-status entries and both refill buffers
+   * - F3
+     - 3
+     - the response register drives fetch_rsp_*
+
+A hit with no older request outstanding leaves in cycle 3. The target is four cycles, and we keep the spare
+cycle for timing. Responses leave in request order, so a hit behind an older miss is written into its entry and
+leaves after that miss. A fill never delays a request that was already accepted (see Misses and fills).
+
+What happens to a lookup that misses in F2 depends on what its line matches.
+
+* If the line matches a miss-status entry that is not squashed, the lookup joins it. If the refill buffer
+  already holds the wanted half, or that half is in stage R1 in this cycle, the block is taken at once.
+* If the line matches a squashed miss-status entry, the lookup does not join. It stays in its fetch-queue entry
+  and is looked up again once that miss-status entry is free, so it misses again and gets the new data.
+* If the line matches nothing, the lookup allocates a free miss-status entry, or waits for one.
+
+With CONTROL.CACHE_ENABLE low every lookup misses.
+
+Misses and fills
+----------------
+
+A miss sends the line address and the wanted half on the miss channel, and the L2 returns that half first.
+Each beat passes two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - R0
+     - the beat is on the pins and is registered at the end of the cycle
+   * - R1
+     - the beat is predecoded, stored in its refill buffer and written into every fetch-queue entry that waits
+       for it, and into the entry of a lookup that joins in F2 in this cycle
+   * - after R1
+     - the critical block can leave on fetch_rsp_* in the next cycle
+
+The refill buffer keeps the line until the last cycle of its fill. When both beats are in, the fill sequencer
+takes a sample of CONTROL.CACHE_ENABLE, lowers fetch_req_ready and waits until every accepted request has passed
+F1. It then owns every memory port for four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 19 21 15 15 21
+
+   * - fill cycle
+     - data macros (victim way)
+     - predecode macros
+     - tag macros
+     - mirror macros
+     - valid bit
+   * - 1
+     - write half 0
+     - read row {set, 0}
+     - read row set
+     - free
+     - victim cleared
+   * - 2
+     - write half 1
+     - read row {set, 1}
+     - free
+     - free
+     -
+   * - 3
+     -
+     - write row {set, 0}, merged
+     -
+     - free
+     -
+   * - 4
+     -
+     - write row {set, 1}, merged
+     - write merged row
+     - write the same row
+     - set unless squashed
+
+The victim is the first invalid way, lowest number first, else the pseudo-LRU way, chosen at the start of fill
+cycle 1. Its valid bit is cleared in that cycle, before its data rows are overwritten, so a fill that is
+squashed later leaves the way invalid and never leaves an old tag over new data. The mirror row is built from
+the tag row read in cycle 1, so a fill takes the mirror macros in cycle 4 only. No lookup runs during a fill,
+and only one fill runs at a time, so no other write can fall between the read of a row and its write-back.
+
+The enable sample decides the whole fill. With the sample low the four cycles still run, but no memory, valid or
+LRU bit is written, and the miss is served from the refill buffer alone. A change of the enable during a fill
+has no effect on it.
+
+A squashed miss-status entry still takes both of its beats from the L2 and is freed after them, with no fill.
+An entry that is squashed during its fill finishes the four cycles with the victim left invalid.
+
+A line can sit in two ways only after the enable rises between a lookup that missed on a resident line and the
+fill of that miss. Both copies then hold the same bytes, the AND-OR way select returns them unchanged, and a
+snoop clears both because it compares all four ways.
+
+Snoop pipeline
+--------------
+
+Snoops arrive on a credited channel with 16 credits. Each is registered at the pins in S0 and queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - stage
+     - cycle
+     - work
+   * - S1
+     - 1
+     - the oldest queued snoop reads both mirror macros, unless a fill is in its cycle 4, and its credit is returned
+   * - S2
+     - 2
+     - mirror compare on four ways, where a hit clears that valid bit, and compare of the line address with every
+       tracked address, where every match is squashed
+   * - S3
+     - 3
+     - snoop_ack is driven from a register
+
+A snoop without contention is acknowledged in cycle 3, inside the five-cycle target. One snoop leaves the queue
+per cycle, so the lookup rate is one per cycle except in fill cycle 4. Snoops run whether the cache is enabled or
+not, since a disabled cache can still hold valid lines.
+
+The squash compares the snoop's line address, about FQ_DEPTH + 5 addresses in all, with:
+
+* every fetch-queue entry, including those in F1 and F2,
+* the response register,
+* both miss-status entries,
+* both refill buffers.
+
+This compare and its fan-out to the valid bits of every matching entry happen in S2 and cannot be pipelined,
+because they order the invalidation against the store becoming visible in the cluster.
+
+Ordering rules
+--------------
+
+These rules make it true that no stale block leaves the cache after a snoop's acknowledge. The Murphi models
+check them (see Verification).
+
+* A squashed fetch still gets its one response, in order, with fetch_rsp_retry set and zero data and
+  predecode. The front end fetches it again.
+* A squashed miss-status entry takes no more joins and fills nothing. Fetches that were waiting on it are
+  squashed with it.
+* A lookup in F2 during the S2 of a snoop to its line reads the valid bits before they are cleared, so it is
+  squashed by address. A lookup in F1 at that time reads the valid bits a cycle later and sees the line gone.
+* A fill whose cycle 4 falls in a matching S2 is squashed, and its victim way stays invalid. A fill that
+  finished earlier is seen by the mirror lookup.
+* A miss allocated in the cycle of a matching S2 is squashed.
+* An F2 lookup that matches a miss-status entry which is not squashed, and whose wanted half is in R1 in the
+  same cycle, takes the block from R1. Without this bypass the lookup would join one cycle after the beat was
+  handed out, and would never get its data.
+* The L2 must order a miss after every write whose snoop it has already sent to this block, since a store is
+  visible from the moment its snoop is sent. A miss that leaves after a squash is therefore answered with the
+  new data. The block cannot check this, and the integration notes (Omolon-L1I integration notes, section
+  Cluster L2 and snoops) list it among the cluster's duties.
+* The cache enable is sampled once, before fill cycle 1, and that sample governs every write of the fill and
+  its valid bit. A fill whose data writes were skipped can never mark its way valid.
+* Invalidate-all clears all 512 valid bits in one cycle and squashes every in-flight fetch, miss and fill.
+* A parity error on a tag way makes that way miss and clears its valid bit. A parity error on a mirror way
+  clears that valid bit, since the way might hold the snooped line. Both are counted.
+* fetch_flush drops every request accepted before it, with no response. The raw pin feeds the next state of
+  fetch_rsp_valid and of the queue, so the response register cannot release a flushed request in the next
+  cycle. A request accepted in the flush cycle is kept. Misses already sent still complete, and their fills
+  still run.
+* Commands written on cfg_clk (invalidate-all and the counter clears) reach the clk domain as single-cycle
+  pulses, and the counters count every clk-cycle event.
+
+The outcome at the ports for each case in which requests meet is listed in the interface document, sections
+Snoops, Fills against snoops and Requests that meet.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock port
+     - functional period
+     - shift period
+     - use
+   * - clk
+     - 1.176 ns
+     - 10 ns
+     - everything but the AXI4-Lite slave
+   * - cfg_clk
+     - 2.352 ns
+     - 10 ns
+     - l1i_csr, clocked by clk divided by two outside the block and rising with clk
+
+The two clocks are timed together as synchronous clocks, so paths between them are ordinary timed paths with no
+synchronizers. The trees are balanced to each other at the registers. The clock pins of the macros hang on an
+early branch, about 80 ps ahead of the registers. This helps the F2 read path and the macros' 50 ps input hold,
+and costs every path into a macro. Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
+
+Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its
+pin and buffered to the control state. The raw pin also feeds the next state of the handshake registers of its
+ports (fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack for rst_n, the AXI ready and
+valid registers for cfg_rst_n), so that no port accepts or offers a transfer from the cycle after reset is
+sampled. ASAP7's scan flops have no asynchronous reset, so no flip-flop has one.
+
+A reset of the core domain alone invalidates every line and empties every queue. Queued snoops are dropped
+without an acknowledge, which is safe because no line survives. While rst_n is low the cluster treats every
+pending snoop to this core as acknowledged, and the front end cancels its outstanding fetches. The cluster also
+resets its miss, refill and snoop endpoints for this core with rst_n, so that no transfer from before the reset
+arrives after it, and restarts its snoop credit count at 16. The block returns one credit per snoop that leaves
+its queue, and none in a burst after reset.
+
+A reset of the configuration domain alone returns the configuration slave to its reset state and leaves the
+cache running. Which register values each reset clears is given in the interface document, section Resets.
+
+There are two modes. In func, scan_en is held at 0 by case analysis. In shift, scan_en is held at 1 and both
+clock pins run at 100 MHz, with port budgets of 4 ns. The flow replaces every flip-flop by an ASAP7 scan flop
+after the floorplan and stitches the chains by placement after global placement. There are eight chains, seven
+on clk (scan_in[6:0] to scan_out[6:0]) and one holding all the cfg_clk flops (scan_in[7] to scan_out[7]), so no
+chain crosses a clock domain. The ASAP7 scan flop has only an inverted output, so every chain inverts at each
+flop. Every clock gate is an l1i_clock_gate, whose test enable is scan_en.
+
+Floorplan
+---------
+
+The die is a rectangle of about 4:3 with the long edge north. The first trial outline is 220 by 165 um. It is
+a trial only, and it will be fixed at RTL freeze by measurement, so that cells and macros fill 54% of the core
+as counted by the project's own utilization script. The derivation is in Main sizes and margins.
+
+The macros are placed from the data flow. Read data runs from the data row at the south edge up to the fetch
+pins at the north edge, and refill data runs the other way.
+
+* The eight data macros stand in one row along the south edge, ways 0 to 3 from west to east. The two macros
+  of a way face each other across a channel about 12 um wide, the west one mirrored (MY) so that its pins face
+  east. The channel holds the way's address buffers, write data and read gating. The way pairs stand back to
+  back, so the row is about 182 um wide.
+* The four-to-one way select is spread along the top of the data row, so that 1,152 read bits become 288
+  before they cross the band above.
+* The tag and predecode macros sit in the middle of the die just above the data row, facing each other, so that
+  the hit vector reaches the four way channels over about the same distance.
+* The mirror macros sit in the north-east band beside the snoop unit and face it.
+* The band between the macros and the north edge holds the fetch queue and response register under the fetch
+  pins, the refill buffers and predecoder under the refill pins, and the snoop unit under the snoop pins.
+* l1i_csr sits at the west edge beside its pins.
+
+Every macro is R0 or MY, with a halo on its pin side, and is placed by a script that finds it by instance name.
+
+The pins follow the neighbours. The fetch, miss, refill and snoop interfaces take the north edge. From west to
+east the groups are the fetch request, the fetch response, the refill, the miss and the snoop interface, each bus
+in the bit order that the neighbour defines. The AXI4-Lite, control and test pins take the west edge, in that
+order from north to south. The order is kept in flow/pin_order.txt, written from the neighbours' interface
+definitions and read by the pin placement, and it is delivered with the layout.
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps between the signal tracks, and interleaved VDD and VSS
+straps of the widest legal width on M8 and M9 over the whole die. Macros are joined by M5 straps across their M4
+supply pins.
+
+The block is fed only from the package's bump array, which has a 50 um pitch and is centred on the die. A bump
+is VDD where the sum of its column and row indices is even and VSS where it is odd. Each bump has a 20 um pad,
+and its feed points are the crossings of its net's M9 and M8 straps that lie under the pad, taken on M9. A flow
+script computes them from the floorplan's straps and writes them into the sign-off configuration as power.sources.
+
+The limit is 3% static drop per rail at 1.25 times the power-virus power. Static drop is linear in the load, so
+sign-off holds 2.4% at the virus power itself, which is 16.8 mV at the 0.7 V typical corner. The virus load is
+the testbench's workload run, in which every macro is accessed on every cycle with toggling data and a snoop
+lookup runs on every cycle.
+
+The macro powers below are the specification's figures at 850 MHz, and every power figure in this section is
+an estimate. Each fakeram's Liberty view gives about 2.4 mW at 850 MHz whether or not it is accessed, mostly in its clock pin.
+power.macro_mw for each macro is the specification's figure less what Liberty gives that macro on the workload
+run, or the smallest positive value (0.001 mW) where Liberty already gives more. The 128x64 macros therefore count
+high (Omolon-L1I design review, finding R13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 24 24
+
+   * - macro
+     - count
+     - specification's figure
+     - power.macro_mw (estimate)
+     - counted per macro (estimate)
+   * - fakeram_256x128
+     - 8
+     - 4.0 mW
+     - about 1.6 mW
+     - 4.0 mW
+   * - fakeram_256x64
+     - 2
+     - 2.5 mW
+     - about 0.1 mW
+     - 2.5 mW
+   * - fakeram7_128x64
+     - 4
+     - 1.5 mW
+     - 0.001 mW
+     - about 2.4 mW
+
+The data row is the expected hot spot, since it draws about 32 mW in 182 by 84 um with about three bumps per
+rail above it. The drop there is expected near the limit, so the first placed trial gets an IR estimate with the
+bump feed points before the outline is frozen. The north band is the other hot spot. Its clock buffers are spread,
+and no grid change there may cost setup or hold margin.
+
+Timing budget
+-------------
+
+Timing closes at the SS corner (0.63 V, 100 C) with OCV for setup and hold, and at the FF corner for hold, in
+both modes. The endpoint budgets at 1,176 ps are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - endpoint
+     - deductions from 1,176 ps
+     - derated path budget
+   * - register
+     - uncertainty 35, flip-flop setup about 25, clock path derates about 15
+     - about 1,100 ps
+   * - macro input
+     - uncertainty 35, early macro clock 80, fakeram setup 50 with the 10% derate of a typical-only view (55),
+       clock path derates about 15, spread of the early branch about 40
+     - about 950 ps
+
+The path estimates below are from the floorplan and the kit's cell and macro models. None is measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - path
+     - estimate
+     - note
+   * - F2: macro output to response register
+     - 700 ps
+     - 240 ps macro output (218 ps with the 10% derate), tag compare and parity, hit fan-out to 288 bits, AND-OR
+       select, with about 80 ps given back by the early macro clock
+   * - S2: snoop address to squash
+     - 350 ps
+     - 34-bit compare against FQ_DEPTH + 5 addresses, fan-out to their valid bits
+   * - S2: mirror output to valid bits
+     - 500 ps
+     - 240 ps macro output, compare and parity on four ways, decode to four valid bits
+   * - R1 and fill writes: beat register to macro write data
+     - 550 ps
+     - parcel decode without a chain, write mux, up to 280 um from the refill pins to way 0
+   * - F1: queue to macro address
+     - 500 ps
+     - selection, fan-out to fourteen macros
+   * - raw fetch_flush to queue and fetch_rsp_valid
+     - budget 630 ps
+     - 470 ps outside the block
+   * - raw rst_n to handshake registers
+     - budget 510 ps
+     - 590 ps outside the block
+
+Every other input and output is registered at the pins, with 470 ps outside the block for the fetch interfaces,
+590 ps for miss, refill, snoop and rst_n, and 1,200 ps for AXI4-Lite and cfg_rst_n. The gate for the trial
+netlist is placed timing within 5% of the period at the slow corner, with scan flops, clock gates, derates and
+uncertainty in. Long paths are fixed in the RTL until the gate is met.
+
+Cells and threshold voltages
+----------------------------
+
+Synthesis maps to LVT cells first. Flip-flops and clock buffers stay LVT. Timing repair may use SLVT cells on
+critical paths and RVT cells where slack is large. SLVT cells may be at most 35% of all cells, counted by the
+project's own script on the placed design. The cell count is taken at the trial synthesis, and FQ_DEPTH is then
+set within 6 to 12.
+
+Verification
+------------
+
+The specification and a behavioural SystemVerilog reference model come before the RTL. The self-checking
+testbench under tb/ is written from this document and the interface document, and checks every response, miss,
+credit and acknowledge against the model. It asserts the hit latency on every hit with no older request
+outstanding, and the snoop acknowledge time on every uncontended snoop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - Hits at one request per cycle with toggling data and a snoop lookup every cycle. It prints
+       fetch_blocks_per_kcycle and snoop_lookups_per_kcycle, counts snoop slots lost per fill, and its activity
+       is the power virus.
+   * - latency
+     - uncontended hits and snoops, printing hit_latency_cycles and snoop_ack_cycles
+   * - core_reset
+     - rst_n alone in mid-traffic, no handshake while it is low, credit count across the reset, an access in the
+       first cycle after it
+   * - cfg_reset
+     - cfg_rst_n alone in mid-traffic, cache traffic unaffected, an AXI access in the first cycle after it
+   * - flush
+     - flush during streaming hits and during a miss, no response for a flushed request, re-fetch into a line
+       whose beats are arriving
+   * - control
+     - register accesses, enable changes before and during each fill cycle, invalidate-all taking effect once,
+       counters and clears against the model
+   * - parity
+     - injected tag and mirror parity errors, their invalidation and count
+   * - squash
+     - snoops squashing fetches, misses and each of the four fill cycles, followed by a fetch of the victim
+       line, a re-fetch right after a squashed miss, and a squash every cycle against the counter
+   * - joins
+     - back-to-back requests to one line across its beats, joins in R0 and R1, two misses to one set
+   * - predecode
+     - instructions straddling block and line boundaries, compressed and 32-bit mixes, every decoded opcode
+   * - random, seeds 1 and 2
+     - random traffic on every port, checked against the model
+
+The snoop and fill protocol and the F, S, R and fill pipelines are model-checked before the RTL of l1i_snoop,
+l1i_miss and l1i_lookup is written. model/protocol.m models the messages between the cache, the L2, the snoop
+source and the front end, and treats a message that a state does not expect as an error. model/pipeline.m follows
+the stage tables of this document cycle by cycle, with only the stalls and bypasses stated here. Both check
+ownership, data, order and deadlock at the smallest size at which requests collide. ``make model`` runs them
+outside CI with rumur. Their sizes, what they leave out and what they found are recorded in the models document,
+and every counterexample becomes a bench test.
+
+Sign-off is the ``signoff`` command with signoff/omolon_l1i.toml, which includes the locked limits. CI runs
+``signoff run signoff/omolon_l1i.toml --only lock,design,bench``, the flow through global placement, and
+``signoff run --early`` on the placed database. ``make signoff`` rebuilds the block from a clean checkout to GDS
+and runs the whole command and the project's own scripts. These scripts cover what the command does not measure.
+
+* A scan shift simulation through every chain.
+* A short four-state simulation (Icarus) in which no control output is unknown after reset.
+* The floorplan and scan check in CI, which holds the placed design and the flow's settings to the utilization,
+  keep-outs, pin sides, macro orientation, chains and routing layers of this document.
+* The SLVT share.
+
+The block is flat, so the flat timing script across a hierarchy has nothing to compare at this level.
+
+Main sizes and margins
+----------------------
+
+**Capacity and throughput.** 128 sets of four 64-byte ways hold 32 KB, which is exactly the eight 256x128 data
+macros (262,144 bits). One 32-byte block per cycle at 850 MHz is 32 B x 850 MHz = 27.2 GB/s. Snoop lookups run
+at 850 million per second, less one for each fill.
+
+**Pins.** Counted from the port list of the interface document, section Ports, with the AXI4-Lite group at its
+full width (8-bit addresses, 32-bit data, 4 strobe bits and 2-bit responses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - group
+     - pins
+     - edge
+   * - fetch request
+     - 38
+     - north
+   * - fetch response
+     - 325
+     - north
+   * - refill
+     - 258
+     - north
+   * - miss
+     - 38
+     - north
+   * - snoop
+     - 37
+     - north
+   * - AXI4-Lite
+     - 98
+     - west
+   * - control (clk, cfg_clk, rst_n, cfg_rst_n)
+     - 4
+     - west
+   * - test (scan_en, scan_in, scan_out)
+     - 17
+     - west
+
+The north edge carries 696 pins and the west edge 119, 815 in all. Over a 220 um north edge that is an average
+pitch of 0.32 um. The north pins alternate between M5 and M7, so neighbours on one layer stand about 0.63 um
+apart, ten times the M7 pitch (0.064 um) and thirteen times the M5 pitch (0.048 um). The west edge, with pins
+alternating between M4 and M6, has a pin every 1.4 um.
+
+**Core area.** The macro areas come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 10 35
+
+   * - macro
+     - size
+     - count
+     - area
+   * - fakeram_256x128
+     - 16.72 x 84 um
+     - 8
+     - 11,236 um²
+   * - fakeram_256x64
+     - 16.72 x 42 um
+     - 2
+     - 1,404 um²
+   * - fakeram7_128x64
+     - 16.72 x 21.6 um
+     - 4
+     - 1,445 um²
+   * - all macros
+     -
+     - 14
+     - 14,085 um²
+
+The cell area is an estimate until the trial synthesis. The block holds about 6,300 flip-flops: about 2,640 in
+the fetch queue (eight entries of about 330 bits), 325 in the response register, about 1,420 in the refill pin
+register and buffers, about 640 in the snoop queue and stages, 896 valid and LRU bits, and about 400 in the
+configuration slave, counters and control. As scan flops (SDFHx1, 0.36 um²) they take about 2,300 um². The
+other 41,700 cells at an average of about 0.08 um², between a NAND2xp5 (0.058 um²) and an AO22x1 (0.131 um²),
+take about 3,300 um². Cells and macros together come to about 19,700 um², and at 54% the core needs about
+36,500 um², which a 4:3 rectangle gives at about 221 by 166 um. Hence the trial outline of 220 by 165 um.
+
+The data row sets a lower bound. Four way pairs of 2 x 16.72 um plus a 12 um channel each are 182 um wide, and
+with margins the core is at least about 190 um wide and, at 4:3, 143 um high. That core of 27,200 um² reaches
+54% with the macros and only about 600 um² of cells, so the outline is set by the cells unless they come out far
+below the estimate.
+
+Each fetch-queue entry holds about 330 bits and feeds the response mux, so one entry moves the placed count by
+roughly a thousand cells (estimate). The accepted range of 6 to 12 entries spans about 6,000 cells around the
+plan of 8.
+
+**IR drop.** The limit of 3% at 1.25 times virus power is 3% / 1.25 = 2.4% at virus power, and 0.024 x 0.7 V =
+16.8 mV. The macros draw 43 mW at the specification's figures, about 46.6 mW as counted with the 128x64 macros at
+their Liberty figure, or about 67 mA per rail at 0.7 V before the logic is added (estimates). A rail has one bump
+per 2 x 50 x 50 = 5,000 um², so about seven per rail over the trial outline. Under the data row the density is
+32 mW / (182 x 84 um) = 2.1 W/mm², and 2.6 W/mm² at 1.25 times virus power.

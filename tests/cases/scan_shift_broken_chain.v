@@ -1,0 +1,53 @@
+// Bad input for scripts/scan_shift_sim.py: chain 5 skips its first flop,
+// whose successor takes SI from scan_in[5].
+module omolon_l1i (clk, cfg_clk, rst_n, scan_en, scan_in, scan_out);
+ input clk;
+ input cfg_clk;
+ input rst_n;
+ input scan_en;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+ wire gated_clk;
+ wire chain0_q0;
+ wire chain0_q1;
+ wire chain1_q0;
+ wire chain1_q1;
+ wire chain2_q0;
+ wire chain2_q1;
+ wire chain3_q0;
+ wire chain3_q1;
+ wire chain4_q0;
+ wire chain4_q1;
+ wire chain5_q0;
+ wire chain5_q1;
+ wire chain6_q0;
+ wire chain6_q1;
+ wire chain7_q0;
+ wire chain7_q1;
+
+ ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(rst_n), .SE(scan_en), .GCLK(gated_clk));
+ SDFHx1_ASAP7_75t_L \chain0_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+ SDFHx1_ASAP7_75t_L \chain0_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_0 (.A(chain0_q1), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_L \chain1_flop[0]  (.CLK(gated_clk), .D(rst_n), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+ SDFHx1_ASAP7_75t_L \chain1_flop[1]  (.CLK(gated_clk), .D(rst_n), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_1 (.A(chain1_q1), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L \chain2_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+ SDFHx1_ASAP7_75t_L \chain2_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain2_q0), .QN(chain2_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_2 (.A(chain2_q1), .Y(scan_out[2]));
+ SDFHx1_ASAP7_75t_L \chain3_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+ SDFHx1_ASAP7_75t_L \chain3_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain3_q0), .QN(chain3_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_3 (.A(chain3_q1), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_L \chain4_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+ SDFHx1_ASAP7_75t_L \chain4_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain4_q0), .QN(chain4_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_4 (.A(chain4_q1), .Y(scan_out[4]));
+ SDFHx1_ASAP7_75t_L \chain5_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+ SDFHx1_ASAP7_75t_L \chain5_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_5 (.A(chain5_q1), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_L \chain6_flop[0]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+ SDFHx1_ASAP7_75t_L \chain6_flop[1]  (.CLK(clk), .D(rst_n), .SE(scan_en), .SI(chain6_q0), .QN(chain6_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_6 (.A(chain6_q1), .Y(scan_out[6]));
+ SDFHx1_ASAP7_75t_L \chain7_flop[0]  (.CLK(cfg_clk), .D(rst_n), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+ SDFHx1_ASAP7_75t_L \chain7_flop[1]  (.CLK(cfg_clk), .D(rst_n), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
+ BUFx2_ASAP7_75t_R scan_out_buffer_7 (.A(chain7_q1), .Y(scan_out[7]));
+endmodule
