@@ -332,8 +332,12 @@ Cache enable
 ------------
 
 With CONTROL.CACHE_ENABLE low, every lookup misses, and a miss is served from its refill beats with no memory
-write. The enable is sampled once, before a fill's first cycle, and that sample decides every write of that fill
-and its valid bit. A change of the enable takes effect within four clk cycles after the write is taken.
+write. The enable is sampled once, in the cycle that stores a miss's last beat, before any fill cycle. A miss
+that samples it low runs no fill, so it clears no victim and leaves the pseudo-LRU bits alone. One that samples it
+high runs the whole fill, whatever the enable does meanwhile. A line that stays valid while the cache is disabled
+can be filled again into a second way once the cache is enabled. Both copies then hold the same bytes, because
+a write to the line would have invalidated the first, so the AND-OR way select returns the right block and a
+snoop clears both. A change of the enable takes effect within four clk cycles after the write is taken.
 
 Parity
 ------
@@ -353,11 +357,12 @@ which still writes the tag and mirror rows but leaves the way invalid.
 Configuration registers
 -----------------------
 
-The AXI4-Lite slave has 8-bit addresses and 32-bit data, with no protection signals. A write is taken when
-axi_awvalid and axi_wvalid are both high, in a cycle in which axi_awready and axi_wready are high together, and
-its response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
-least two cfg_clk cycles apart. A read is taken when axi_arvalid and axi_arready are high, and axi_rvalid rises in
-the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map
+The AXI4-Lite slave has 8-bit addresses and 32-bit data, with no protection signals. axi_awready and axi_wready
+rise together for one cycle in the cycle after the slave sees axi_awvalid and axi_wvalid both high with axi_bvalid
+low, and the write is taken in that cycle. An address sent ahead of its data is therefore never taken alone. The
+response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
+least two cfg_clk cycles apart. axi_arready is high whenever axi_rvalid is low. A read is taken when axi_arvalid and axi_arready are high,
+and axi_rvalid rises in the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map
 gets SLVERR (2'b10) and has no effect; mapped ones get OKAY. A read and a write taken in the same cycle on one
 register return the value from before the write.
 
