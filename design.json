@@ -59,7 +59,8 @@
       "+test=joins",
       "+test=predecode",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

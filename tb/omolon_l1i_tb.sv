@@ -1571,13 +1571,6 @@ module omolon_l1i_tb;
     taken = model.last_take[addr];
   endtask
 
-  task automatic store_in(line_t line, longint target, output longint sent);
-    until_cycle(target - 2);
-    store(line);
-    while (store_list.size() > 0 || snoop_valid) @(negedge clk);
-    sent = snoop_cycle;
-  endtask
-
   task automatic wait_miss(longint after, output longint taken);
     while (miss_cycle <= after) @(negedge clk);
     taken = miss_cycle;
@@ -1641,17 +1634,24 @@ module omolon_l1i_tb;
       again = block_of(line, !round[0]);
       fetch(block_of(line, round[0]));
       wait_miss(cycle, missed);
-      store_in(line, missed + 2 + round % 2, sent);
+      until_cycle(missed + round % 2);
+      store(line);
       if (round < 6) begin
-        fetch_in(again, sent + round, taken);
-        after_snoop[int'(taken - sent)] = 1;
+        cycles(round);
+        fetch(again);
+        while (store_list.size() > 0 || snoop_valid) @(negedge clk);
+        sent = snoop_cycle;
+        while (front_end_queue.size() > 0) @(negedge clk);
+        after_snoop[int'(model.last_take[again] - sent)] = 1;
+        drain(4);
       end else begin
+        while (store_list.size() > 0 || snoop_valid) @(negedge clk);
+        sent = snoop_cycle;
         // The entry frees two cycles after its second beat, and the lookup is two cycles after the take
         fetch_in(again, missed + 8 + 3 + round - 9, taken);
         drain(4);
         after_beat[int'(taken + 2 - second_beat_of[missed])] = 1;
       end
-      drain(4);
       if (model.misses_since(line, sent + 3) != 1) begin
         fail($sformatf("line %h sent %0d misses after a snoop squashed its miss, expected one", line,
                        model.misses_since(line, sent + 3)));
@@ -1690,13 +1690,13 @@ module omolon_l1i_tb;
     fixed_l2(3, 1);
     for (int offset = -6; offset <= 1; offset++) begin
       line_t line;
-      longint sent;
       longint missed;
+      missed = miss_cycle;
       line = make_line(5150 + offset, 77);
       fetch(block_of(line, 0));
       cycles(6 + offset);
       store(line);
-      wait_miss(cycle - 8, missed);
+      wait_miss(missed, missed);
       drain(4);
       seen[int'(missed - snoop_cycle)] = 1;
     end
@@ -1739,10 +1739,15 @@ module omolon_l1i_tb;
     serial_fetch(block_of(hit_line, 0));
     for (int gap = 1; gap <= 4; gap++) begin
       line_t cold;
+      longint taken;
       cold = make_line(5410 + gap, 79);
       fetch(block_of(cold, 0));
-      cycles(gap - 1);
-      fetch(block_of(hit_line, 0));
+      if (gap == 1) begin
+        fetch(block_of(hit_line, 0));
+      end else begin
+        while (front_end_queue.size() > 0) @(negedge clk);
+        fetch_in(block_of(hit_line, 0), model.last_take[block_of(cold, 0)] + gap, taken);
+      end
       drain(4);
       if (model.last_take[block_of(hit_line, 0)] - model.last_take[block_of(cold, 0)] != gap) begin
         fail($sformatf("hit taken %0d cycles after the miss, expected %0d",
@@ -1836,16 +1841,16 @@ module omolon_l1i_tb;
     bit seen [int];
     int spacing;
     axi_bready_percent = 100;
-    for (int round = 0; round < 20; round++) begin
+    for (int round = 0; round < 36; round++) begin
       line_t fill_line;
       longint taken;
       resynchronize();
       for (int way = 0; way < 4; way++) serial_fetch(block_of(make_line(5700 + way, 87), 0));
       fill_line = make_line(5710 + round, 87);
-      fixed_l2(4 + round % 2, 2);
+      fixed_l2(10 + round % 3, 2);
       fetch(block_of(fill_line, 0));
       wait_miss(cycle, taken);
-      until_cycle(taken + round / 2 - 3);
+      until_cycle(taken + round / 3);
       write_cycles.delete();
       axi_post(8'h00, 32'h2);
       axi_post(8'h00, 32'h3);
@@ -1860,7 +1865,7 @@ module omolon_l1i_tb;
       drain();
     end
     $display("enable writes %0d cycles apart", spacing);
-    require_offsets("enable cleared relative to the second beat", seen, -6, 2);
+    require_offsets("enable cleared relative to the second beat", seen, -8, 4);
     axi_bready_percent = 70;
     default_l2();
   endtask
