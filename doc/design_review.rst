@@ -4,12 +4,13 @@ Omolon-L1I design review
 The plan of the block was reviewed before any design work by working concrete cases through it step by step,
 and recomputing its area, pin, timing and IR budgets. Every finding came with a case that fails without its fix,
 and every fix is part of the specification. Findings R1 to R14 come from the first review, and R15 to R18 from a
-second review of the revised plan. Run names refer to the testbench under tb/ and to the Murphi models under
-model/.
+second review of the revised plan. R19 to R21 were found by the Murphi models (models document, section
+Findings). Run names refer to the testbench runs under tb/ and to the Murphi models under model/. The
+results refer to the runs listed under Runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 27 18 10
+   :widths: 5 28 7 24 20 16
 
    * - id
      - failing case
@@ -23,96 +24,96 @@ model/.
      - high
      - Clear the victim's valid bit in fill cycle 1, before its data is written. Cycle 4 sets it only for a fill
        that was not squashed.
-     - squash run, model/pipeline.m
-     - not run yet
+     - squash run (fill squashed at 16 offsets, then its victim fetched), models run, model/pipeline.m
+     - passes in the signoff run and the model run, BUG_NO_VICTIM_CLEAR caught
    * - R2
      - A request misses in F2 just after its line's critical beat has passed, because the tag is written only in
        fill cycle 4. It joins the miss, no beat comes again, and the in-order port hangs.
      - high
-     - F2 also compares with the refill buffers and takes a half that a buffer already holds. The buffer keeps
-       the line until fill cycle 4.
-     - joins and flush runs, model/pipeline.m
-     - not run yet
+     - F2 also compares with the refill buffers and takes a half that a buffer already holds. The buffer keeps the
+       line until fill cycle 4.
+     - joins and models runs, model/pipeline.m
+     - passes in the signoff run and the model run, BUG_NO_BUFFER_JOIN caught
    * - R3
-     - A snoop squashes a miss whose L2 read came before the store. The re-fetch joins the still busy squashed
-       entry and returns the old bytes after the acknowledge.
+     - A snoop squashes a miss whose L2 read came before the store. The re-fetch joins the still busy squashed entry
+       and returns the old bytes after the acknowledge.
      - high
      - A squashed miss-status entry takes no joins. The lookup waits until that entry is free and misses again.
-     - squash run, model/protocol.m
-     - not run yet
+     - squash and models runs, model/protocol.m
+     - passes in the signoff run and the model run, BUG_JOIN_SQUASHED_MISS caught
    * - R4
-     - A 32-bit instruction crosses into the next block, whose first parcel is its upper half. Decoding from
-       parcel 0 marks a false jump there and misses the real start.
+     - A 32-bit instruction crosses into the next block, whose first parcel is its upper half. Decoding from parcel
+       0 marks a false jump there and misses the real start.
      - high
      - Decode every parcel as if an instruction began there, and let the front end chain the boundaries.
      - predecode run and the reference model
-     - not run yet
+     - passes in the signoff run
    * - R5
-     - Counters on cfg_clk miss every other single-cycle event on clk, and a command held for one cfg_clk cycle
-       acts on two clk edges, so invalidate-all runs twice.
+     - Counters on cfg_clk miss every other single-cycle event on clk, and a command held for one cfg_clk cycle acts
+       on two clk edges, so invalidate-all runs twice.
      - high
      - Run the counters on clk beside their events. Commands reach clk as single-cycle pulses.
-     - control run
-     - not run yet
+     - squash run (SQUASHES exactly 300 with a squash every cycle), control run (invalidate-all counted once)
+     - passes in the signoff run
    * - R6
      - A fill that reads the mirror to merge its row costs two snoop lookups where only its write is allowed.
      - medium
      - Build the mirror row from the tag row read in fill cycle 1, so the mirror is busy in cycle 4 only.
-     - workload run (snoop slots lost per fill)
-     - not run yet
+     - squash run (snoop lookups lost per fill)
+     - passes in the signoff run, 208 snoop lookups lost to 213 fills, at most one per fill
    * - R7
-     - With fetch_flush registered at the pin, the response register releases a request taken before the flush
-       in the cycle after it.
+     - With fetch_flush registered at the pin, the response register releases a request taken before the flush in
+       the cycle after it.
      - high
-     - The raw fetch_flush feeds the next state of fetch_rsp_valid and of the queue. A request taken in the
-       flush cycle is kept.
+     - The raw fetch_flush feeds the next state of fetch_rsp_valid and of the queue. A request taken in the flush
+       cycle is kept.
      - flush run
-     - not run yet
+     - passes in the signoff run
    * - R8
      - With rst_n registered at the pin, fetch_req_ready is still high in the first cycle of reset, and a request
        taken then is lost.
      - medium
      - The raw reset pin feeds the next state of every handshake register at its ports, for both resets.
      - core_reset and cfg_reset runs
-     - not run yet
+     - passes in the signoff run
    * - R9
      - A block that returns all 16 credits after reset, one per cycle, overlaps with the returns of newly spent
        credits, and about ten credits leak per reset.
      - medium
      - The cluster's count restarts at 16 with rst_n, and the block returns one credit per snoop that leaves its
        queue, with no burst.
-     - core_reset run, model/protocol.m
-     - not run yet
+     - core_reset and models runs, model/protocol.m
+     - passes in the signoff run and the model run, BUG_CREDIT_BURST_AFTER_RESET caught
    * - R10
      - A fill that takes the ports right after its second beat delays a hit accepted a cycle earlier to seven
        cycles, and every hit behind it too.
      - high
-     - The fill lowers fetch_req_ready and starts only after every accepted request has passed F1. The four-cycle
-       target is measured on hits with no older request outstanding.
-     - latency run, and the assertion in every run
-     - not run yet
+     - The fill lowers fetch_req_ready and starts only after every accepted request has had its first lookup
+       (narrowed by R19). The four-cycle target is measured on hits with no older request outstanding.
+     - latency run, and every run, which asserts a+3 on each uncontended hit
+     - passes in the signoff run, hit_latency_cycles 3
    * - R11
-     - The data row draws about 2.6 W/mm² at 1.25 times virus power with one bump per 5,000 um² per rail. A
-       density estimate puts the drop near 4%, over the 3% limit.
+     - The data row draws about 2.6 W/mm² at 1.25 times virus power with one bump per 5,000 um² per rail. A density
+       estimate puts the drop near 4%, over the 3% limit.
      - high
      - Interleaved VDD and VSS straps of the widest legal width on M8 and M9 over the whole die, every M9 strap
        under a pad fed, and an IR estimate before the outline is frozen.
      - placed trial IR estimate, then signoff ir
      - not run yet
    * - R12
-     - The budget counted 1,141 ps as usable, leaving out derates, flip-flop setup and the early macro clock,
-       and took the refill pins to be 150 um from way 0 instead of up to 280 um.
+     - The budget counted 1,141 ps as usable, leaving out derates, flip-flop setup and the early macro clock, and
+       took the refill pins to be 150 um from way 0 instead of up to 280 um.
      - medium
-     - The budget is given per endpoint (about 1,100 ps at a register, 950 ps at a macro input), and the R1 and
-       fill paths are estimated from the floorplan.
+     - The budget is given per endpoint (about 1,100 ps at a register, 950 ps at a macro input), and the R1 and fill
+       paths are estimated from the floorplan.
      - placed trial timing, worst paths by group
      - not run yet
    * - R13
-     - Each fakeram's Liberty view gives about 2.4 mW, so the 128x64 macros' added power comes out negative,
-       which sign-off rejects.
+     - Each fakeram's Liberty view gives about 2.4 mW, so the 128x64 macros' added power comes out negative, which
+       sign-off rejects.
      - low
-     - Add the specification's figure less Liberty's, or the smallest positive value where Liberty gives more,
-       and mark the macro power as an estimate.
+     - Add the specification's figure less Liberty's, or the smallest positive value where Liberty gives more, and
+       mark the macro power as an estimate.
      - signoff power, per-macro figures
      - not run yet
    * - R14
@@ -126,31 +127,88 @@ model/.
      - A fetch joins a miss in F2 in the same cycle in which its beat is stored in R1. The beat is handed only to
        entries that were already waiting, so the fetch never gets its data.
      - high
-     - An F2 lookup that matches a miss-status entry which is not squashed, and whose wanted half is in R1 in
-       that cycle, takes the block from R1.
-     - joins run, model/pipeline.m
-     - not run yet
+     - An F2 lookup that matches a miss-status entry which is not squashed, and whose wanted half is in R1 in that
+       cycle, takes the block from R1.
+     - joins and models runs, model/pipeline.m
+     - passes in the signoff run and the model run, BUG_NO_R1_BYPASS caught
    * - R16
      - A miss sent just after a snoop's squash is answered from the L2's present copy, which is still the line
        before the store, and the old line is installed.
      - high
-     - The L2 orders a miss after every write whose snoop it has sent to this block. A store is visible once
-       its snoop is sent.
-     - squash run, model/protocol.m
-     - not run yet
+     - The L2 orders a miss after every write to the line whose snoop it has sent to this block. A store is visible
+       once its snoop is sent. This is the cluster's duty, stated in the integration notes, section Cluster L2 and
+       snoops.
+     - models run, which fails on purpose with +fault_l2_stale, the testbench's L2, which checks its own duty in
+       every run, model/protocol.m and model/pipeline.m
+     - passes in the signoff run and the model run, BUG_L2_STALE_DATA caught in both models
    * - R17
-     - The cache is enabled during a fill whose data writes were skipped, and fill cycle 4 marks the way valid
-       over data that was never written.
+     - The cache is enabled during a fill whose data writes were skipped, and fill cycle 4 marks the way valid over
+       data that was never written.
      - high
-     - The enable is sampled once before fill cycle 1, and the sample governs every write of the fill and its
-       valid bit.
-     - control run
-     - not run yet
+     - The enable is sampled once, in the cycle that stores the miss's last beat, before fill cycle 1, and the
+       sample governs every write of the fill and its valid bit.
+     - control and models runs, model/pipeline.m
+     - passes in the signoff run and the model run, BUG_ENABLE_UNSAMPLED caught. The exact case, a clear and a set
+       within one fill, cannot be produced at the ports, because CONTROL writes are at least 6 clk cycles apart and
+       take up to 4 cycles to act, so the models run sweeps the reachable version.
    * - R18
-     - A core reset drops queued snoops without an acknowledge, and other cores' stores wait for those
-       acknowledges for ever.
+     - A core reset drops queued snoops without an acknowledge, and other cores' stores wait for those acknowledges
+       for ever.
      - high
      - While rst_n is low the cluster treats every pending snoop to this core as acknowledged, and the front end
-       cancels its outstanding fetches.
-     - core_reset run, model/protocol.m
-     - not run yet
+       cancels its outstanding fetches. The integration notes, section Resets, state both duties.
+     - integration rule, core_reset and models runs (no acknowledge for dropped snoops, no credit burst),
+       model/protocol.m
+     - passes in the signoff run and the model run, BUG_RESET_KEEPS_PENDING_SNOOPS caught
+   * - R19
+     - Misses on lines A and B hold both miss-status entries, and a request to line C waits for a free entry. If the
+       fill of A waits until every accepted request has passed F1, it waits for C, C waits for the fill, and the
+       cache deadlocks.
+     - high
+     - The fill waits only for requests that have not had their first lookup. A request that waits for a miss-status
+       entry, and every request behind it, does not hold the fill off.
+     - model/pipeline.m, models run (two misses outstanding and a third miss to another line)
+     - passes in the model run and the signoff run, BUG_FILL_WAITS_PARKED caught
+   * - R20
+     - F2 parks a request on a squashed miss-status entry in the same cycle in which that entry frees. The request is
+       never woken, and the cache deadlocks.
+     - high
+     - An entry that frees wakes every request that waits for it, including one that F2 parks in the same cycle.
+     - model/pipeline.m, models run (re-fetch whose F2 falls in the cycle in which the squashed entry frees)
+     - passes in the model run and the signoff run, BUG_WAKE_BEFORE_PARK caught
+   * - R21
+     - A request woken in fill cycle 1 is looked up again only after the fill, so the rule that a fill never delays
+       an accepted request fails for a repeated lookup.
+     - medium
+     - The rule, and the hit-latency rule, are stated for a request's first lookup. A repeated lookup may wait for a
+       fill.
+     - model/pipeline.m (no fill cycle while a request waits for its first lookup), models and latency runs
+     - passes in the model run and the signoff run, BUG_FILL_NO_WAIT caught
+
+Runs
+----
+
+Every run was made on commit 1fa1204.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - run
+     - command
+     - result
+   * - signoff run
+     - ``signoff run`` with lock, design, bench, coverage and mutants
+     - All 12 testbench runs pass (workload, latency, core_reset, cfg_reset, flush, control, squash, joins,
+       predecode, random with seeds 1 and 2, and models). Coverage is 100% of lines (370) and branches (184).
+       28 of 30 mutants over all modules and 20 of 20 in control logic are killed. fetch_blocks_per_kcycle is
+       1000, snoop_lookups_per_kcycle 1000, hit_latency_cycles 3 and snoop_ack_cycles 3.
+   * - model run
+     - ``bash model/run.sh``
+     - The protocol model checks 4,142,708 states in 140 s and the pipeline model 2,480,343 states in 102 s,
+       with no error.
+   * - bad-variant run
+     - ``bash model/run.sh --bad``
+     - Each of the 19 bad variants is caught with its expected message.
+
+R11 to R14 are checked by the flow, which has not yet been run in full.

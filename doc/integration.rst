@@ -25,15 +25,20 @@ Resets
 Both resets are synchronous and active low. rst_n must be driven from the clk domain and cfg_rst_n from the
 cfg_clk domain, each from a register, so that assertion and release meet the block's input budgets.
 
-A core reset (rst_n) empties the block and invalidates every line. The parent must do the following with it.
+A core reset (rst_n) empties the block and invalidates every line. Outstanding requests, misses and snoops are
+dropped without response, refill or acknowledge. The parent must do the following with it, as the interface
+document requires (sections Resets and Snoops).
 
-* Reset the cluster's miss, refill and snoop endpoints for this core with rst_n, so that no transfer from before
+* Reset the cluster's miss, refill and snoop endpoints for this block with rst_n, so that no transfer from before
   the reset arrives after it.
-* Restart the cluster's snoop credit count for this core at 16. The block returns no burst of credits after
+* Restart the cluster's snoop credit count for this block at 16. The block returns no burst of credits after
   reset.
-* While rst_n is low, treat every snoop to this core that is pending, or that would be sent, as acknowledged. The
-  block drops its queued snoops without an acknowledge, and other cores' stores must not wait for them.
+* Treat every snoop to this block that is pending, or that the cluster would send while rst_n is low, as
+  acknowledged. The block drops its queued snoops without an acknowledge, and other cores' stores must not wait
+  for them.
 * Have the front end cancel its outstanding fetches. Requests taken before the reset get no response.
+
+The first request may be taken in the cycle after the first edge that samples rst_n high.
 
 A configuration reset (cfg_rst_n) may be asserted alone. It returns the configuration slave to its reset state
 while the cache keeps running, and does not need the core or the cluster to be reset.
@@ -41,14 +46,20 @@ while the cache keeps running, and does not need the core or the cluster to be r
 Cluster L2 and snoops
 ---------------------
 
-The L2 must order a miss after every write whose snoop it has already sent to this block. A store counts as
-visible from the moment its snoop is sent, and a miss taken after that must return the new data. The block
-cannot detect a breach of this rule, and a breach lets a stale line into the cache after the snoop's
-acknowledge.
+The cluster's duties on the miss, refill and snoop channels are those of the interface document, sections
+Misses and refills and Snoops.
 
-The L2 returns both beats of each miss with the miss's refill_id, requested half first, and the refill channel
-has no ready. Snoops are sent only against credits, 16 per core. Both rules are given in full in the interface
-document, sections Misses and refills and Snoops.
+* Return two beats for each miss on refill_valid, with the miss's miss_id on refill_id, starting at the earliest
+  in the cycle after the miss was taken. The first beat is the half named by miss_addr[5] and the second is the
+  other half. Beats of the two miss ids may interleave. The refill channel has no ready, and every beat is taken.
+* Order a miss after every write to the line whose snoop the cluster has sent to this block. A miss taken after
+  that snoop was sent must return the new data. The block cannot detect a breach of this duty, and a breach lets
+  a stale line into the cache after the snoop's acknowledge.
+* Send snoop_valid only while holding one of the block's 16 credits, and spend one with each snoop.
+
+On its side, the block holds miss_valid, miss_addr and miss_id until the cycle in which miss_ready is high, sends
+at most one miss per line, and does not reuse a miss_id before both of its beats have arrived and its fill has
+ended.
 
 Power
 -----

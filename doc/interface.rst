@@ -173,8 +173,8 @@ Fetch
 -----
 
 A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does
-not depend on fetch_req_valid. It is low while the fetch queue is full, while a fill is waiting for or holding
-the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
+not depend on fetch_req_valid. It is low while the fetch queue is full (it is registered, so it counts a
+response leaving in the same cycle only one cycle later), while a fill is waiting for or holding the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
 that samples it high. Every request taken gets exactly one response unless a flush drops it, and responses leave
 in the order of their requests, one per cycle at most.
 
@@ -185,8 +185,8 @@ Invalidate-all. A parity error or a disabled cache never causes a retry.
 
 A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
 response in cycle a+3. The specification's bound is four cycles. Older requests that miss hold younger hits
-behind them, because responses keep request order. A fill waits until every taken request has been looked up
-once, so it never delays a request that was already taken. A request that must wait for a miss-status entry (its
+behind them, because responses keep request order. A fill waits until no taken request is due for its first
+lookup, so it never delays the first lookup of a request that was already taken. A request that must wait for a miss-status entry (its
 line's entry is squashed, or none is free) is looked up again once an entry frees, which may be after a fill.
 
 Data and predecode of a response are those of the line as held by the L2 at some time between the request and
@@ -236,7 +236,8 @@ miss_ready is high. miss_addr[5] names the half that the request wanted, and the
 The L2 returns two beats for each miss, on refill_valid with the miss's refill_id, starting at the earliest in
 the cycle after the miss was taken. The first beat is the half named by miss_addr[5] and the second is the other
 half. Beats of the two miss-status entries may interleave. The block takes every beat, so refill has no ready.
-A miss_id is not reused before both of its beats have arrived and its fill has ended.
+A miss_id is not reused before both of its beats have arrived and its fill has ended. A beat whose refill_id
+has no outstanding miss is ignored.
 
 The L2 must order a miss after every write to the line whose snoop it has sent to this block. A miss taken
 after that snoop was sent returns the new data. This duty is the cluster's, and the block cannot detect a
@@ -293,9 +294,9 @@ is pending, or that it would send while rst_n is low, as acknowledged, because n
 Fills against snoops
 --------------------
 
-A fill takes four cycles once both beats are in and every taken request has been looked up. A miss that is
-squashed, or that finds the cache disabled, by the time its last beat is stored runs no fill, and its entry frees
-at once.
+A fill takes four cycles once both beats are in and no taken request is due for its first lookup. A miss that
+is squashed at any time before its first fill cycle, or that samples the cache disabled when its last beat is
+stored, runs no fill and frees its entry once both beats are in.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,7 @@ at once.
      - predecode row for half 0 written back
      - the same
    * - 4
-     - predecode half 1, tag row and mirror row written; valid bit set unless squashed or sampled disabled
+     - predecode half 1, tag row and mirror row written; valid bit set unless squashed
      - the same; mirror lookups are held in this cycle
    * - after
      - none

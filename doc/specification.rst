@@ -96,14 +96,15 @@ Every unit is one SystemVerilog module in its own file under rtl/.
    * - module
      - job
    * - omolon_l1i
-     - ports, memory wrappers, clock gates and reset registers
+     - ports, memory wrappers and reset registers
    * - l1i_fetch_queue
      - FQ_DEPTH entries, each holding one accepted request until its response leaves, with its address, state and,
-       once known, its 288-bit block, and returning responses in request order
+       once known, its 288-bit block, the response register, and fetch_req_ready
    * - l1i_lookup
      - memory port arbitration, stages F1 to F3, tag compare, parity check, way select, hit and miss decision
    * - l1i_miss
-     - two miss-status entries, the miss channel, two refill buffers of one line each, and the fill sequencer
+     - two miss-status entries, the miss channel, the R0 register, two refill buffers of one line each, and the
+       fill sequencer
    * - l1i_predecode
      - length and branch bits for one 256-bit beat
    * - l1i_snoop
@@ -121,6 +122,10 @@ The parity and squash counters run on clk beside their events, and l1i_csr reads
 path. FQ_DEPTH is 8. It will be set between 6 and 12 after the trial synthesis, to
 bring the placed cell count nearest 48,000.
 
+Each wide register bank has its own clock gate, placed in its unit beside the bank. There is one for each
+fetch-queue entry, each refill-buffer half, each snoop-queue entry, the response register and the R0 data
+register. Every gate is an l1i_clock_gate with scan_en as its test enable.
+
 Fetch pipeline
 --------------
 
@@ -136,34 +141,52 @@ cycle 0, and it takes a fetch-queue entry at once.
      - work
    * - F1
      - 1
-     - the oldest request not yet looked up drives address and enables to the tag, data and predecode macros
+     - the oldest request waiting for a lookup drives address and enables to the tag, data and predecode macros,
+       and the parity of its tag is computed
    * - F2
      - 2
-     - macro outputs, tag compare and parity on four ways, valid bits, way select of 256 data and 32 predecode
-       bits, and a compare of the line with both miss-status entries and both refill buffers
+     - macro outputs, tag compare and parity check on four ways, valid bits, way select of 256 data and 32
+       predecode bits, and a compare of the line with both miss-status entries and both refill buffers
    * - F3
      - 3
      - the response register drives fetch_rsp_*
 
-A hit with no older request outstanding leaves in cycle 3. The target is four cycles, and we keep the spare
-cycle for timing. Responses leave in request order, so a hit behind an older miss is written into its entry and
-leaves after that miss. A fill never delays a request that was already accepted (see Misses and fills).
+A hit with no older request outstanding leaves in cycle 3, as the interface document requires (section Fetch).
+The target is four cycles, and we keep the spare cycle for timing. Responses leave in request order, so a hit
+behind an older miss is written into its entry and leaves after that miss.
+
+A way hits when the cache is enabled, the way is valid, its tag matches, and its parity bit equals the parity of
+the lookup's tag computed in F1. A matching way holds the lookup's own tag, so this gives the same result as
+checking the way's stored bits, and it keeps the exclusive-OR tree off the hit path. The full check of every
+valid way, which clears the way and counts the error, runs beside the hit path on every lookup, whatever the
+enable. Its rules are in the interface document, section Parity.
+
+fetch_req_ready is a register. Its next value is computed from the queue count plus this cycle's accept and
+ignores a response that leaves in the same cycle, to keep the path short. When the queue is nearly full it can
+therefore drop one cycle early, while one entry is still free. It is also low while a fill waits or runs (see
+Misses and fills) and during a core reset.
 
 What happens to a lookup that misses in F2 depends on what its line matches.
 
 * If the line matches a miss-status entry that is not squashed, the lookup joins it. If the refill buffer
   already holds the wanted half, or that half is in stage R1 in this cycle, the block is taken at once.
-* If the line matches a squashed miss-status entry, the lookup does not join. It stays in its fetch-queue entry
-  and is looked up again once that miss-status entry is free, so it misses again and gets the new data.
-* If the line matches nothing, the lookup allocates a free miss-status entry, or waits for one.
+* If the line matches nothing and a miss-status entry is free, the lookup allocates it.
+* If the line matches a squashed miss-status entry, or matches nothing while both entries are busy, the request
+  must wait. F1 returns to it, and neither it nor any younger request is looked up until an entry frees (the
+  squashed one, or either one). A younger request that was in F1 in that cycle is looked up again as well. The
+  waiting request is then looked up again, which may be after a fill, and a request
+  that waited on a squashed entry misses again and gets the new data.
 
-With CONTROL.CACHE_ENABLE low every lookup misses.
+The latency rule above, and the rule that a fill never delays an accepted request, apply to a request's first
+lookup. A lookup repeated after a wait is not bound by them.
 
 Misses and fills
 ----------------
 
-A miss sends the line address and the wanted half on the miss channel, and the L2 returns that half first.
-Each beat passes two stages.
+A miss is allocated in F2 and appears on the miss channel two cycles later, so a request taken in cycle a sends
+its miss at the earliest in cycle a+4. The miss carries the line address and the wanted half, and the
+L2 returns that half first. Each beat passes two stages. A beat whose refill_id names no outstanding miss is
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +202,11 @@ Each beat passes two stages.
    * - after R1
      - the critical block can leave on fetch_rsp_* in the next cycle
 
-The refill buffer keeps the line until the last cycle of its fill. When both beats are in, the fill sequencer
-takes a sample of CONTROL.CACHE_ENABLE, lowers fetch_req_ready and waits until every accepted request has passed
-F1. It then owns every memory port for four cycles.
+The refill buffer keeps the line until the last cycle of its fill. CONTROL.CACHE_ENABLE is sampled in the cycle
+that stores the last beat. A miss that is squashed before its fill begins, or whose sample is low, runs no fill,
+and its entry frees once both beats are in. Otherwise the fill sequencer lowers fetch_req_ready and waits until
+F1 has no lookup to issue, which is the case once every accepted request has had its first lookup or stands
+behind a request that waits for a miss-status entry. The fill then owns every memory port for four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +217,7 @@ F1. It then owns every memory port for four cycles.
      - predecode macros
      - tag macros
      - mirror macros
-     - valid bit
+     - valid and LRU bits
    * - 1
      - write half 0
      - read row {set, 0}
@@ -216,24 +241,17 @@ F1. It then owns every memory port for four cycles.
      - write row {set, 1}, merged
      - write merged row
      - write the same row
-     - set unless squashed
+     - valid set and LRU updated unless squashed
 
-The victim is the first invalid way, lowest number first, else the pseudo-LRU way, chosen at the start of fill
-cycle 1. Its valid bit is cleared in that cycle, before its data rows are overwritten, so a fill that is
-squashed later leaves the way invalid and never leaves an old tag over new data. The mirror row is built from
-the tag row read in cycle 1, so a fill takes the mirror macros in cycle 4 only. No lookup runs during a fill,
-and only one fill runs at a time, so no other write can fall between the read of a row and its write-back.
+The victim is chosen at the start of fill cycle 1 by the rule in the interface document, section Misses and
+refills. Its valid bit is cleared in that cycle, before its data rows are overwritten, so a fill that is squashed
+later leaves the way invalid and never leaves an old tag over new data. A fill squashed during its four cycles
+still runs them all and writes every row. Only one fill runs at a time and no lookup runs during it, so no other
+write can fall between the read of a row and its write-back.
 
-The enable sample decides the whole fill. With the sample low the four cycles still run, but no memory, valid or
-LRU bit is written, and the miss is served from the refill buffer alone. A change of the enable during a fill
-has no effect on it.
-
-A squashed miss-status entry still takes both of its beats from the L2 and is freed after them, with no fill.
-An entry that is squashed during its fill finishes the four cycles with the victim left invalid.
-
-A line can sit in two ways only after the enable rises between a lookup that missed on a resident line and the
-fill of that miss. Both copies then hold the same bytes, the AND-OR way select returns them unchanged, and a
-snoop clears both because it compares all four ways.
+The mirror row is built from the tag row read in fill cycle 1, with the filled way merged in, so a fill takes the
+mirror macros in cycle 4 only. The interface document, section Parity, gives what this does to a parity error in
+the other way of the row and when an ERROR_INJECT bit clears.
 
 Snoop pipeline
 --------------
@@ -252,8 +270,8 @@ Snoops arrive on a credited channel with 16 credits. Each is registered at the p
      - the oldest queued snoop reads both mirror macros, unless a fill is in its cycle 4, and its credit is returned
    * - S2
      - 2
-     - mirror compare on four ways, where a hit clears that valid bit, and compare of the line address with every
-       tracked address, where every match is squashed
+     - mirror compare and parity check on four ways, where a hit clears that valid bit, and compare of the line
+       address with every tracked address, where every match is squashed
    * - S3
      - 3
      - snoop_ack is driven from a register
@@ -262,15 +280,11 @@ A snoop without contention is acknowledged in cycle 3, inside the five-cycle tar
 per cycle, so the lookup rate is one per cycle except in fill cycle 4. Snoops run whether the cache is enabled or
 not, since a disabled cache can still hold valid lines.
 
-The squash compares the snoop's line address, about FQ_DEPTH + 5 addresses in all, with:
-
-* every fetch-queue entry, including those in F1 and F2,
-* the response register,
-* both miss-status entries,
-* both refill buffers.
-
-This compare and its fan-out to the valid bits of every matching entry happen in S2 and cannot be pipelined,
-because they order the invalidation against the store becoming visible in the cluster.
+The squash compares the snoop's line address, FQ_DEPTH + 3 addresses in all, with every fetch-queue entry, the
+lookup in F2, and both miss-status entries. A refill buffer and a fill carry the address of their miss-status
+entry. This compare and its fan-out to the valid bits of every matching entry happen in S2 and cannot be
+pipelined, because they order the invalidation against the store becoming visible in the cluster. An S2 lookup
+that squashes at least one entry not squashed before adds one to SQUASHES.
 
 Ordering rules
 --------------
@@ -279,26 +293,36 @@ These rules make it true that no stale block leaves the cache after a snoop's ac
 check them (see Verification).
 
 * A squashed fetch still gets its one response, in order, with fetch_rsp_retry set and zero data and
-  predecode. The front end fetches it again.
+  predecode. The front end fetches it again. A request that matches a snoop before its first lookup is
+  squashed as well.
+* An S2 squash applies to the values that the registers take at the end of that cycle. The F2 result, a miss
+  allocated in that cycle and the block loaded into the response register are squashed with it. A response
+  on the port in the S2 cycle leaves unchanged, two cycles before the acknowledge.
 * A squashed miss-status entry takes no more joins and fills nothing. Fetches that were waiting on it are
-  squashed with it.
+  squashed with it, since they share its line.
 * A lookup in F2 during the S2 of a snoop to its line reads the valid bits before they are cleared, so it is
   squashed by address. A lookup in F1 at that time reads the valid bits a cycle later and sees the line gone.
-* A fill whose cycle 4 falls in a matching S2 is squashed, and its victim way stays invalid. A fill that
-  finished earlier is seen by the mirror lookup.
-* A miss allocated in the cycle of a matching S2 is squashed.
+* A fill whose cycle 4 falls in a matching S2 is squashed, and its victim way stays invalid. An S2 in that cycle
+  that hits the victim way for its previous line does not clear the new line. A fill that finished earlier is
+  seen by the mirror lookup.
 * An F2 lookup that matches a miss-status entry which is not squashed, and whose wanted half is in R1 in the
   same cycle, takes the block from R1. Without this bypass the lookup would join one cycle after the beat was
   handed out, and would never get its data.
-* The L2 must order a miss after every write whose snoop it has already sent to this block, since a store is
-  visible from the moment its snoop is sent. A miss that leaves after a squash is therefore answered with the
-  new data. The block cannot check this, and the integration notes (Omolon-L1I integration notes, section
-  Cluster L2 and snoops) list it among the cluster's duties.
-* The cache enable is sampled once, before fill cycle 1, and that sample governs every write of the fill and
-  its valid bit. A fill whose data writes were skipped can never mark its way valid.
-* Invalidate-all clears all 512 valid bits in one cycle and squashes every in-flight fetch, miss and fill.
+* A miss-status entry that frees wakes every request that waits for it, including one that F2 puts into the
+  waiting state in the same cycle. Without this a request parked in the cycle its entry frees would wait for
+  ever.
+* The L2 must order a miss after every write to the line whose snoop it has already sent to this block, since a
+  store is visible from the moment its snoop is sent. A miss that leaves after a squash is therefore answered
+  with the new data. The block cannot check this, and the integration notes (Omolon-L1I integration notes,
+  section Cluster L2 and snoops) list it among the cluster's duties.
+* The enable sample governs every write of the fill and its valid bit, whatever the enable does during the
+  fill (interface document, section Cache enable). A fill whose data writes were skipped can never mark its
+  way valid.
+* Invalidate-all clears all 512 valid bits in the cycle of its pulse on clk. It squashes every request held in
+  the fetch queue in that cycle, but not one taken at the edge that ends it, and every miss-status entry and
+  fill.
 * A parity error on a tag way makes that way miss and clears its valid bit. A parity error on a mirror way
-  clears that valid bit, since the way might hold the snooped line. Both are counted.
+  clears that valid bit, since the way might hold the snooped line.
 * fetch_flush drops every request accepted before it, with no response. The raw pin feeds the next state of
   fetch_rsp_valid and of the queue, so the response register cannot release a flushed request in the next
   cycle. A request accepted in the flush cycle is kept. Misses already sent still complete, and their fills
@@ -340,22 +364,18 @@ ports (fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack 
 valid registers for cfg_rst_n), so that no port accepts or offers a transfer from the cycle after reset is
 sampled. ASAP7's scan flops have no asynchronous reset, so no flip-flop has one.
 
-A reset of the core domain alone invalidates every line and empties every queue. Queued snoops are dropped
-without an acknowledge, which is safe because no line survives. While rst_n is low the cluster treats every
-pending snoop to this core as acknowledged, and the front end cancels its outstanding fetches. The cluster also
-resets its miss, refill and snoop endpoints for this core with rst_n, so that no transfer from before the reset
-arrives after it, and restarts its snoop credit count at 16. The block returns one credit per snoop that leaves
-its queue, and none in a burst after reset.
-
-A reset of the configuration domain alone returns the configuration slave to its reset state and leaves the
-cache running. Which register values each reset clears is given in the interface document, section Resets.
+A reset of the core domain alone invalidates every line and empties every queue, and a reset of the
+configuration domain alone returns the configuration slave to its reset state and leaves the cache running.
+What each does at the ports and to the registers, and what the front end and the cluster must do with rst_n,
+is given in the interface document, section Resets. The block returns one credit per snoop that leaves its
+queue, and none in a burst after a reset.
 
 There are two modes. In func, scan_en is held at 0 by case analysis. In shift, scan_en is held at 1 and both
 clock pins run at 100 MHz, with port budgets of 4 ns. The flow replaces every flip-flop by an ASAP7 scan flop
 after the floorplan and stitches the chains by placement after global placement. There are eight chains, seven
 on clk (scan_in[6:0] to scan_out[6:0]) and one holding all the cfg_clk flops (scan_in[7] to scan_out[7]), so no
 chain crosses a clock domain. The ASAP7 scan flop has only an inverted output, so every chain inverts at each
-flop. Every clock gate is an l1i_clock_gate, whose test enable is scan_en.
+flop.
 
 Floorplan
 ---------
@@ -479,7 +499,7 @@ The path estimates below are from the floorplan and the kit's cell and macro mod
        select, with about 80 ps given back by the early macro clock
    * - S2: snoop address to squash
      - 350 ps
-     - 34-bit compare against FQ_DEPTH + 5 addresses, fan-out to their valid bits
+     - 34-bit compare against FQ_DEPTH + 3 addresses, fan-out to their valid bits
    * - S2: mirror output to valid bits
      - 500 ps
      - 240 ps macro output, compare and parity on four ways, decode to four valid bits
@@ -514,8 +534,9 @@ Verification
 
 The specification and a behavioural SystemVerilog reference model come before the RTL. The self-checking
 testbench under tb/ is written from this document and the interface document, and checks every response, miss,
-credit and acknowledge against the model. It asserts the hit latency on every hit with no older request
-outstanding, and the snoop acknowledge time on every uncontended snoop.
+credit and acknowledge against the model. Every run asserts the response in cycle a+3 for each hit with no older
+request outstanding, and the snoop acknowledge time on every uncontended snoop. The testbench's L2 checks its own
+ordering duty in every run. There are twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +546,7 @@ outstanding, and the snoop acknowledge time on every uncontended snoop.
      - content
    * - workload
      - Hits at one request per cycle with toggling data and a snoop lookup every cycle. It prints
-       fetch_blocks_per_kcycle and snoop_lookups_per_kcycle, counts snoop slots lost per fill, and its activity
-       is the power virus.
+       fetch_blocks_per_kcycle and snoop_lookups_per_kcycle, and its activity is the power virus.
    * - latency
      - uncontended hits and snoops, printing hit_latency_cycles and snoop_ack_cycles
    * - core_reset
@@ -539,18 +559,21 @@ outstanding, and the snoop acknowledge time on every uncontended snoop.
        whose beats are arriving
    * - control
      - register accesses, enable changes before and during each fill cycle, invalidate-all taking effect once,
-       counters and clears against the model
-   * - parity
-     - injected tag and mirror parity errors, their invalidation and count
+       counters and clears against the model, and injected tag and mirror parity errors with their invalidation
+       and count
    * - squash
      - snoops squashing fetches, misses and each of the four fill cycles, followed by a fetch of the victim
-       line, a re-fetch right after a squashed miss, and a squash every cycle against the counter
+       line, a re-fetch right after a squashed miss, a squash every cycle against the counter, and snoop lookups
+       lost to fills, at most one per fill
    * - joins
      - back-to-back requests to one line across its beats, joins in R0 and R1, two misses to one set
    * - predecode
      - instructions straddling block and line boundaries, compressed and 32-bit mixes, every decoded opcode
    * - random, seeds 1 and 2
      - random traffic on every port, checked against the model
+   * - models
+     - the counterexamples of the Murphi models as directed cases (models document, section Counterexamples and
+       testbench cases)
 
 The snoop and fill protocol and the F, S, R and fill pipelines are model-checked before the RTL of l1i_snoop,
 l1i_miss and l1i_lookup is written. model/protocol.m models the messages between the cache, the L2, the snoop
