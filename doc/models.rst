@@ -8,13 +8,15 @@ F, S, R and fill pipelines of the cache cycle by cycle, because these read the p
 cycle and write it in a later one. Both are checked with Rumur by ``make model``, which runs
 ``bash model/run.sh``. The script translates each model, compiles the checker with
 ``cc -O2 -mcx16 -lpthread``, runs it on two threads with a limit of five minutes, and fails unless the
-checker finishes and reports no error. ``bash model/run.sh --bad`` runs every bad variant described
-below and fails unless each one is caught with its expected message. Outputs and counterexample traces
-are written to ``build/model/``. The models are not part of CI.
+checker finishes and reports no error. The pipeline model is run in two parts, as described below, so
+that each stays within the limit. ``bash model/run.sh --bad`` runs every bad variant described below and
+fails unless each one is caught with its expected message. Outputs and counterexample traces are written
+to ``build/model/``. The models are not part of CI.
 
 Each model is kept at the smallest size at which requests collide. Every field that is idle is
-undefined, so that idle entries do not multiply the states. Line addresses are a scalarset, so that
-states that differ only by a renaming of lines are checked once.
+undefined, so that idle entries do not multiply the states. This includes the tag, mirror and data of a
+way that is invalid, which nothing reads. Line addresses are a scalarset, so that states that differ
+only by a renaming of lines are checked once.
 
 Protocol model
 --------------
@@ -32,7 +34,8 @@ order that the message rules allow.
    * - fetch request
      - accepted while the fetch queue has a free entry
    * - lookup
-     - the oldest request not yet looked up hits, joins a miss-status entry, waits, or allocates an entry
+     - the oldest request not yet looked up hits, joins a miss-status entry, waits, or allocates an entry;
+       a request that waits holds back every younger one until an entry frees
    * - miss
      - one message slot between the cache and the L2, carrying the id, the line and the critical half
    * - refill
@@ -100,13 +103,15 @@ The pipeline model fires one rule per clock cycle. The rule's parameters are the
 neighbours drive in that cycle: a fetch request, a snoop, and a refill beat with its data version. The
 cache enable is a configuration register, so it changes between cycles in a rule of its own. Each cycle
 evaluates, from the registers at the start of the cycle, the response and acknowledge seen by the
-neighbours, fill cycles 1 to 4, S1 (mirror read, skipped in fill cycle 4), F1 (the oldest request to be
-looked up, skipped while a fill owns the ports), F2 (tag compare, miss-status compare, refill buffer and
-R1 bypass), R1 (buffer write and wake-up of waiting requests), S2 (mirror hit and the squash of every
-tracked address) and S3 (acknowledge register). The model holds the valid bits, one pseudo-LRU bit, the
-tag, mirror and data arrays, the fetch queue with the response register, the two miss-status entries
-with their squash bits and refill buffers, the R0 and R1 registers, the fill sequencer with its victim
-and enable sample, and the snoop queue.
+neighbours, F1 (the oldest request not yet looked up, held while a fill owns the ports and while F1
+waits for a miss-status entry after sending a request back), S1 (mirror read, skipped in fill cycle 4),
+F2 (tag compare, which misses while the cache is disabled, miss-status compare, refill buffer and R1
+bypass, or the request sent back to F1), fill cycles 1 to 4 and the fill sequencer's wait, R1 (buffer
+write, enable sample on the last beat and wake-up of waiting requests), S2 (mirror hit and the squash of
+every tracked address) and S3 (acknowledge register). The model holds the valid bits, one pseudo-LRU
+bit, the tag, mirror and data arrays, the fetch queue with the response register, the F1 wait register,
+the two miss-status entries with their squash bits, enable samples and refill buffers, the R0 and R1
+registers, the fill sequencer with its wait state and victim, and the snoop queue.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -118,7 +123,7 @@ and enable sample, and the snoop queue.
    * - lines
      - 3, so that a fill can replace a valid line and a request can wait for a free miss-status entry
    * - fetch-queue entries
-     - 2
+     - 2, so that a request can wait behind one that F2 sent back
    * - miss-status entries and refill buffers
      - 2
    * - snoop credits
@@ -128,23 +133,38 @@ and enable sample, and the snoop queue.
    * - cache disable
      - one per trace, enabled again at any later cycle
 
+At this size the model runs past the limit, so ``model/run.sh`` checks it in two parts. The first has
+three lines and no cache disable, and the second has two lines and one disable. A request that waits for
+a free miss-status entry needs three lines, and a line filled into a second way needs the disable, so
+each collision is checked in one of the parts. What neither part checks is an entry freed because it
+sampled the enable low releasing a request that waits for a free entry. That entry frees by the same
+path as a squashed entry, which the first part checks. The full size was run once outside the script,
+on two threads, and found no error (10,204,725 states in 440 s).
+
 The data arrays hold the line and version of each half that was written, so a hit that returns another
 line's block is caught. The model checks these properties:
 
 - No response that is not a retry carries another line's block or a block older than the last
   acknowledged store to its line.
 - A valid way holds its own line in both halves, and not a version older than the last acknowledged
-  store (this covers a squashed fill, which must leave its victim invalid).
+  store (this covers a squashed fill, which must leave its victim invalid). A line can be valid in two
+  ways, so both copies must pass. Each trace has one store and each snoop raises its line's version, so a
+  copy that a snoop leaves valid fails this property at the acknowledge. This is how the model checks
+  that a snoop clears every copy.
+- Two ways that hit hold the same block, because the way select ORs them. The F2 lookup compares them.
 - The victim way stays invalid from fill cycle 2 until fill cycle 4.
-- No line is valid in two ways, and the mirror always equals the tag array.
+- The mirror always equals the tag array.
+- Lookups keep request order. No request is looked up while an older one waits to be looked up, either
+  for the first time or again after F2 has sent it back.
 - No request waits on a squashed miss-status entry.
 - No request waits for a half that its refill buffer already holds, so every join across arriving beats
   completes.
 - The snoop credits are conserved.
-- No fill cycle runs while a request waits for its first lookup, so a fill never delays an accepted
-  request.
+- No fill cycle runs while a first lookup is due. The oldest request not yet looked up is either absent
+  or one that F2 sent back, and the requests behind it wait for it in any case.
 - No deadlock, by Rumur's own check, which reports a state whose every transition leads back to itself.
-  Requests, snoops and the disable are bounded, so a deadlocked design reaches such a state.
+  Requests, snoops and the disable are bounded, so a deadlocked design reaches such a state. A lost
+  wake-up of F1 ends in such a state, so it is found by this check.
 
 The pipeline model has no liveness property. Rumur proves liveness in one thread at about a thousand
 states per second, which would take more than half an hour on this model.
@@ -154,51 +174,63 @@ What the models leave out
 
 The protocol model leaves out cycle timing, ways and victims, the cache enable, and the pipeline's
 stalls. Its snoop lookup is one atomic step, so the same-cycle squash is checked only in the pipeline
-model.
+model. A squashed request is answered at once there, while the design still gives it a lookup in
+request order. The pipeline model follows the design in this.
 
 The pipeline model leaves out the flush, both resets, invalidate-all and parity errors, which the
 protocol model or the testbench cover. It has no predecode arrays, because these are written in fill
 cycles 3 and 4 while the victim is invalid, under the same rule as the data rows. The L2 takes every miss
 in the cycle it is offered and reads each line once, at its first beat. Only one store and one disable
-happen per trace. The configuration clock domain is not modelled.
+happen per trace, and the disable is checked with two lines only (see Pipeline model). The
+configuration clock domain is not modelled, and the enable changes at any clock edge.
 
 Decisions
 ---------
 
 Writing the models required these decisions. The specification states each of them.
 
-1. F1 takes the oldest request that waits for a lookup, either its first one or one released by a freed
-   miss-status entry. A request that waits for a free miss-status entry, or for a squashed entry to
-   drain, leaves F1 to younger requests. Responses stay in request order.
-2. The fill sequencer starts once no request waits for its first lookup. Requests that wait on a
-   miss-status entry, or that were released to look up again, do not hold the fill off. A released
-   request can wait through the four fill cycles, which is allowed because it was already waiting on a
-   miss. The hit-latency target concerns first lookups only.
-3. A miss-status entry that frees releases every waiting request, including one that F2 puts into the
-   waiting state in the same cycle. An entry frees in fill cycle 4, when a squashed entry has received
-   both beats, or when a fill is dropped because the cache is disabled.
+1. F1 takes the oldest request that has not been looked up. When F2 finds that a request must wait for a
+   miss-status entry (its line's entry is squashed, or none is free), it sends the request back. F1
+   returns to it, drops the lookup that it issued in that cycle, and issues nothing more until the
+   awaited entry (the squashed one, or either one) is free. Younger requests wait behind it, so lookups
+   and responses both stay in request order.
+2. Once an entry has both beats, has sampled the enable high and is not squashed, the fill sequencer
+   waits for at least one cycle, with fetch_req_ready low. The fill starts in the next cycle once F1
+   issues no lookup in a cycle in which fetch_req_ready is low. A request that F1 waits for, and the
+   requests behind it, do not hold the fill off, and they can wait through the four fill cycles. The
+   hit-latency target concerns a request with no older request outstanding, which never stands behind
+   a waiting one.
+3. F1 waits on the state of the awaited miss-status entry, not on the event of its freeing. An entry
+   that frees in the cycle in which F2 sends a request back is therefore seen free in the next cycle,
+   and the request is looked up again. An entry frees in fill cycle 4, or without a fill in the cycle
+   after its second beat is stored when it is squashed or has sampled the enable low.
 4. A squashed miss-status entry is still sent on the miss channel and takes both beats, and it is freed
    without a fill in the cycle after its second beat is stored.
 5. R1 writes its block into the requests that waited at the start of the cycle. A request in F2 in the
    same cycle that joins that entry for the same half takes the R1 block as if the buffer already held
    it.
-6. fetch_req_ready is low while a complete, unsquashed refill buffer waits for its fill and during the
-   four fill cycles.
-7. The cache enable is sampled once, from its register as fill cycle 1 begins. With the sample at 0 the entry is
-   freed without fill cycles. With the sample at 1 every data, tag and mirror write and the valid bit of
-   that fill follow the sample, whatever the enable does during the fill.
-8. The cache enable gates fills only. Lookups still hit lines that are valid, and snoops keep those lines
-   coherent. If a disabled cache missed on a valid line, the fill that followed could write the same line
-   into a second way.
+6. fetch_req_ready is low while the fill sequencer waits and during the four fill cycles. A request can
+   still be taken in the cycle after the second beat is stored.
+7. The cache enable is sampled once, in the cycle that stores a miss's second beat. With the sample at 0
+   the entry runs no fill and is freed once both beats are in. With the sample at 1 the whole fill runs,
+   whatever the enable does afterwards. A miss that is squashed at any time before fill cycle 1, also
+   while the sequencer waits or by an S2 in its last waiting cycle, runs no fill either.
+8. While the cache is disabled, every lookup misses and the valid bits are ignored. Snoops still clear
+   the lines that stay valid. Such a line can be filled again into a second way once the cache is
+   enabled. The two copies hold the same data, because a store to the line would have invalidated the
+   first copy and squashed the miss of the second, so the way select, which ORs every hit way, returns
+   the right block, and a snoop clears both copies.
 9. In fill cycle 4 the victim's valid bit is set unless the fill's entry is squashed, including a squash
    by an S2 in that same cycle. An S2 in the same cycle that hits the victim way for its previous line
    does not clear the new line.
 10. S1 does not read the mirror in fill cycle 4. The S2 hit vector is the one read in S1.
 11. An S2 squash applies to the values that the registers take at the end of that cycle, so the F2
-    result, a miss allocated in that cycle and the block loaded into the response register are all
-    squashed. A response driven in the S2 cycle leaves unchanged, two cycles before the acknowledge.
+    result and the block loaded into the response register are squashed. A request in F2 on the snooped
+    line neither allocates a miss-status entry nor is sent back to F1. A response driven in the S2 cycle
+    leaves unchanged, two cycles before the acknowledge. A lookup that hits moves the pseudo-LRU bit even
+    when its request is squashed.
 12. A request that matches a snoop before its first lookup is squashed as well and gets a retry
-    response.
+    response. It still passes F1 and F2 in request order before its response leaves.
 13. The snoop credits cover the snoop queue including the pin register, and a credit is returned when
     its snoop leaves the queue for S1.
 14. A response in the same cycle as an acknowledge is not after it. The models check responses from the
@@ -224,20 +256,37 @@ resolve:
 - If "every accepted request has passed F1" includes requests that wait for a free miss-status entry,
   the fill waits for a request that waits for the fill, and the cache deadlocks (three lines, two
   entries). Decision 2 defines the condition.
-- A request that F2 parks on a squashed entry in the cycle that entry frees is never woken, and the
-  cache deadlocks. Decision 3 wakes it.
-- The first check of the fill-delay rule failed on a request woken in fill cycle 1 that then waited
-  through the fill. Decision 2 allows this, so the rule is checked on first lookups.
+- If F1 waits for the event of an entry freeing, a request that F2 sends back in the cycle that its
+  entry frees is never looked up again, and the cache deadlocks. Decision 3 avoids it.
+- The first check of the fill-delay rule failed on a request released in fill cycle 1 that then waited
+  through the fill. Decision 2 allows this, so the rule is checked on first lookups that are due.
 - A fill whose enable is read in each cycle validates a line whose data was never written when the
   enable is cleared before fill cycle 1 and set again before fill cycle 4. Decision 7 fixes it.
 - If the L2 may answer a miss accepted after a snoop with data from before the store, a block older than
   the acknowledged store leaves the cache, because that miss is never squashed. Decision 15 is a duty of
   the cluster.
 
+Decisions 1, 2, 3, 7 and 8 were later changed to follow the design as built, and the models found no
+fault in them. The following was learned in doing so:
+
+- With requests held behind a waiting one, neither part of the pipeline model nor its full size finds a
+  deadlock, and the protocol model's liveness property still holds.
+- At two fetch-queue entries the fill's start condition holds even without its lookup term, because at
+  most one request can be due when the sequencer's wait begins. At three entries it cannot be dropped.
+  When F1 is released with two requests behind the one it waited for, a fill that ignored the lookup
+  term would start with the third request due (BUG_FILL_IGNORES_LOOKUP, run at three entries).
+- No reachable state holds two copies of a line with different data, or a copy that a snoop left valid.
+  A second copy can only come from a miss sent while the cache was disabled. A store to the line either
+  squashes that miss in the same S2 that clears the first copy, or clears the first copy before the miss
+  is allocated, so the fill and the old copy never hold different versions.
+- The check of the disable, with lookups that miss while it is low, takes about thirteen times the states
+  of the model without it. This is why the pipeline model is now run in two parts.
+
 Results
 -------
 
-The figures below were taken with ``bash model/run.sh`` on two threads.
+The figures below were taken with ``bash model/run.sh`` on two threads, on a machine that was also
+running other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +296,31 @@ The figures below were taken with ``bash model/run.sh`` on two threads.
      - Run time
      - Result
    * - protocol
-     - 4,142,708
-     - 140 s
+     - 3,708,460
+     - 124 s
      - no error
-   * - pipeline
-     - 2,480,343
-     - 102 s
+   * - pipeline, three lines without the disable
+     - 764,881
+     - 37 s
+     - no error
+   * - pipeline, two lines with one disable
+     - 1,946,097
+     - 70 s
      - no error
 
-``bash model/run.sh --bad`` takes about nine minutes. Most of it is the protocol variant that needs the
-liveness check to fail (4,269,816 states, 166 s), and the other variants fail within 35 s.
+``bash model/run.sh --bad`` takes about six minutes, about half of it for translating and compiling the
+22 variants. The longest check is the protocol variant that needs the liveness check to fail (3,826,256
+states, 116 s), and the other variants fail within 31 s.
 
 Counterexamples and testbench cases
 -----------------------------------
 
 ``bash model/run.sh --bad`` sets each switch below to true in a copy of the model and expects the
-message shown. Each counterexample becomes a testbench case.
+message shown. The pipeline variants run in the part without the disable, except BUG_ENABLE_UNSAMPLED
+and BUG_SNOOP_CLEARS_FIRST_WAY, which run in the part with it, and BUG_FILL_IGNORES_LOOKUP, which runs
+with three fetch-queue entries and two lines. The checker's two threads race, so a variant that breaks
+two properties at the same depth may report either one, and both are accepted where the table lists
+two. Each counterexample becomes a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +337,7 @@ message shown. Each counterexample becomes a testbench case.
      - Miss on L, store snoop to L before the beats, fetch of L again at once. Its response must carry
        the new data.
    * - protocol BUG_L2_STALE_DATA
-     - stale block after the snoop acknowledge
+     - stale block after the snoop acknowledge, or no stale line held after the acknowledge
      - A store snoop to L is acknowledged, then a miss on L returns data from before the store.
      - The testbench L2 checks its own duty: after a snoop is sent, a miss on that line returns the new
        data.
@@ -329,10 +387,18 @@ message shown. Each counterexample becomes a testbench case.
      - As in the protocol model, at cycle level.
      - Miss, squashing snoop, re-fetch in each of the following five cycles.
    * - pipeline BUG_FILL_NO_WAIT
-     - a fill never delays an accepted request
-     - The fill starts while a request accepted in the cycle of the second beat is still waiting for F1.
-     - A hit accepted in the cycle before and in the cycle of the second beat's R1; the hit latency is
+     - no fill while a first lookup is due
+     - The fill starts in the cycle after its entry is complete, without the sequencer's wait, while a
+       request taken in the cycle after the second beat was stored still waits for F1.
+     - A hit taken in the cycle of the second beat's R1 and in the cycle after it; the hit latency is
        asserted on both.
+   * - pipeline BUG_FILL_IGNORES_LOOKUP
+     - no fill while a first lookup is due
+     - Three fetch-queue entries. A request waits for a squashed entry with two requests behind it. The
+       entry frees while another entry's fill waits, F1 issues the waiting request and the next one,
+       and the fill starts with the third request due.
+     - A request sent back to F1 with two requests behind it, released while another miss's fill waits;
+       the two younger requests must be looked up before fill cycle 1.
    * - pipeline BUG_FILL_WAITS_PARKED
      - deadlock
      - Misses on lines A and B are outstanding and a request to line C waits for a free entry; the fill
@@ -348,12 +414,12 @@ message shown. Each counterexample becomes a testbench case.
      - Snoop to M with snoop_valid in fill cycle 3, then a fetch of M after the acknowledge.
    * - pipeline BUG_ENABLE_UNSAMPLED
      - valid way holds its own line
-     - The enable is cleared after fill cycle 1 and set before fill cycle 4; the way becomes valid
-       over data that was never written.
+     - Every write of the fill follows the enable of its own cycle. The enable is cleared before fill
+       cycle 1 and set before fill cycle 4; the way becomes valid over data that was never written.
      - Configuration writes clearing the enable in fill cycle 1 or 2 and setting it before fill cycle 4,
        then a fetch of the line and of the old victim line.
    * - pipeline BUG_L2_STALE_DATA
-     - stale block after the snoop acknowledge
+     - stale block after the snoop acknowledge, or valid way holds its own line
      - As in the protocol model, at cycle level.
      - As for the protocol model's case.
    * - pipeline BUG_CREDIT_AT_ARRIVAL
@@ -362,6 +428,19 @@ message shown. Each counterexample becomes a testbench case.
      - Snoops on every cycle through a fill, counting credits against queue occupancy.
    * - pipeline BUG_WAKE_BEFORE_PARK
      - deadlock
-     - A request parks on a squashed entry in the cycle that entry frees, and is never woken.
+     - F1 waits for the event of the entry freeing. F2 sends a request back on a squashed entry in the
+       cycle that entry frees, and F1 waits for ever.
      - Miss, squashing snoop, and a re-fetch whose F2 falls in the cycle after the squashed entry's
        second beat is stored.
+   * - pipeline BUG_YOUNGER_PASSES_WAITING
+     - lookups keep request order
+     - While F1 waits with a request that F2 sent back, it looks up the next younger request.
+     - A request that waits for a free entry, followed by a hit; the hit leaves after the waiting
+       request, and no lookup of it is seen before the waiting one is looked up again.
+   * - pipeline BUG_SNOOP_CLEARS_FIRST_WAY
+     - valid way holds its own line
+     - Line L is valid in way 0. The cache is disabled, a fetch of L misses, and the enable is set
+       before its second beat, so the fill writes L into way 1. A store snoop to L clears way 0 only,
+       and the copy in way 1 is stale after the acknowledge.
+     - Line L valid, enable cleared, fetch of L, enable set before its second beat, then a store snoop
+       to L and a fetch of L after the acknowledge, which must miss and return the new data.

@@ -295,9 +295,10 @@ check them (see Verification).
 * A squashed fetch still gets its one response, in order, with fetch_rsp_retry set and zero data and
   predecode. The front end fetches it again. A request that matches a snoop before its first lookup is
   squashed as well.
-* An S2 squash applies to the values that the registers take at the end of that cycle. The F2 result, a miss
-  allocated in that cycle and the block loaded into the response register are squashed with it. A response
-  on the port in the S2 cycle leaves unchanged, two cycles before the acknowledge.
+* An S2 squash applies to the values that the registers take at the end of that cycle. The F2 result and
+  the block loaded into the response register are squashed with it, and an F2 lookup on the snooped line
+  allocates no miss entry in that cycle. A response on the port in the S2 cycle leaves unchanged, two cycles
+  before the acknowledge.
 * A squashed miss-status entry takes no more joins and fills nothing. Fetches that were waiting on it are
   squashed with it, since they share its line.
 * A lookup in F2 during the S2 of a snoop to its line reads the valid bits before they are cleared, so it is

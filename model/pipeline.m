@@ -1,7 +1,9 @@
 -- Omolon-L1I fetch, snoop, refill and fill pipelines, one rule firing per clock cycle
 
+-- model/run.sh checks this size in two parts, three lines without the disable and two lines with it
 const
   LINE_COUNT: 3;
+  DISABLE_COUNT: 1;
   WAY_COUNT: 2;
   FQ_DEPTH: 2;
   MISS_COUNT: 2;
@@ -15,6 +17,7 @@ const
   BUG_NO_VICTIM_CLEAR: false;
   BUG_JOIN_SQUASHED_MISS: false;
   BUG_FILL_NO_WAIT: false;
+  BUG_FILL_IGNORES_LOOKUP: false;
   BUG_FILL_WAITS_PARKED: false;
   BUG_FILL_IGNORES_S2: false;
   BUG_SNOOP_READS_DURING_FILL_WRITE: false;
@@ -22,6 +25,8 @@ const
   BUG_L2_STALE_DATA: false;
   BUG_CREDIT_AT_ARRIVAL: false;
   BUG_WAKE_BEFORE_PARK: false;
+  BUG_YOUNGER_PASSES_WAITING: false;
+  BUG_SNOOP_CLEARS_FIRST_WAY: false;
 
 type
   Line: scalarset(LINE_COUNT);
@@ -45,9 +50,8 @@ type
 
   FetchState: enum {
     FETCH_LOOKUP,
-    FETCH_F2,
-    FETCH_PARKED,
     FETCH_RETRY,
+    FETCH_F2,
     FETCH_WAIT,
     FETCH_DONE,
     FETCH_RESPONSE
@@ -70,6 +74,7 @@ type
     sent: boolean;
     have: array [Half] of boolean;
     data: array [Half] of Version;
+    fill_ok: boolean;
   end;
 
   Beat: record
@@ -119,10 +124,17 @@ var
   r0: Beat;
   r1: Beat;
   fill: record
+    waiting: boolean;
     cycle: FillCycle;
     id: MissId;
     victim: Way;
-    enable: boolean;
+  end;
+
+  -- F1 waits here after a rewind until a miss-status entry frees
+  block: record
+    valid: boolean;
+    any: boolean;
+    id: MissId;
   end;
 
   -- snoop pipeline
@@ -146,7 +158,7 @@ var
   expected: array [FetchIndex] of FetchAddress;
   expected_count: FetchCount;
   stores_left: 0..STORE_COUNT;
-  disable_left: 0..1;
+  disable_left: 0..DISABLE_COUNT;
 
   -- inputs of the cycle being evaluated, undefined between cycles
   input_fetch: record
@@ -182,8 +194,7 @@ end;
 function FillCandidate(): BeatChoice;
 begin
   for m: MissId do
-    if miss[m].busy & miss[m].have[0] & miss[m].have[1] & !miss[m].squashed
-       & !(fill.cycle != 0 & fill.id = m) then
+    if miss[m].busy & miss[m].have[0] & miss[m].have[1] & miss[m].fill_ok & !miss[m].squashed then
       return m;
     endif;
   endfor;
@@ -192,7 +203,21 @@ end;
 
 function FetchReady(): boolean;
 begin
-  return fetch_count < FQ_DEPTH & fill.cycle = 0 & FillCandidate() = MISS_COUNT;
+  return fetch_count < FQ_DEPTH & !fill.waiting & fill.cycle = 0;
+end;
+
+function AllMissBusy(): boolean;
+begin
+  return forall k: MissId do miss[k].busy endforall;
+end;
+
+-- an invalid way's contents are never read, so they are dropped to keep the state count down
+procedure Invalidate(w: Way);
+begin
+  valid[w] := false;
+  undefine tag[w];
+  undefine mirror[w];
+  undefine data[w];
 end;
 
 procedure ClearMiss(m: MissId);
@@ -210,7 +235,14 @@ end;
 procedure ClearFill();
 begin
   undefine fill;
+  fill.waiting := false;
   fill.cycle := 0;
+end;
+
+procedure ClearBlock();
+begin
+  undefine block;
+  block.valid := false;
 end;
 
 procedure Squash(i: FetchIndex);
@@ -299,31 +331,50 @@ end;
 
 -- F2: tag compare, miss-status compare, refill buffer and R1 bypass
 
-procedure LookupF2(i: FetchIndex);
+procedure LookupF2(i: FetchIndex; var rewind: boolean; var rewind_any: boolean; var rewind_id: MissId);
 var
   l: Line;
   h: Half;
   done: boolean;
+  hit: boolean;
+  hit_block: Block;
 begin
   l := fetch_queue[i].line;
   h := fetch_queue[i].half;
-  done := false;
+  rewind := false;
 
+  -- every valid way misses while the cache is disabled
+  hit := false;
   for w: Way do
-    if !done & valid[w] & tag[w] = l then
-      done := true;
+    if enable & valid[w] & tag[w] = l then
       if isundefined(data[w][h].line) then
         error "hit on a way whose data was never written";
       endif;
-      if data[w][h].line != l then
-        error "hit returns another line's block";
+      if hit & (data[w][h].line != hit_block.line | data[w][h].version != hit_block.version) then
+        error "two hit ways hold different blocks";
       endif;
-      FinishFetch(i, data[w][h].version);
+      hit := true;
+      hit_block := data[w][h];
       lru := (w + 1) % WAY_COUNT;
     endif;
   endfor;
 
+  -- a squashed request, or one squashed by S2 in this cycle, only moves the LRU bit
+  if fetch_queue[i].retry | (s2.valid & s2.line = l) then
+    Squash(i);
+    return;
+  endif;
+
+  if hit then
+    if hit_block.line != l then
+      error "hit returns another line's block";
+    endif;
+    FinishFetch(i, hit_block.version);
+    return;
+  endif;
+
   -- join
+  done := false;
   for m: MissId do
     if !done & miss[m].busy & miss[m].line = l
        & (!miss[m].squashed | BUG_JOIN_SQUASHED_MISS) then
@@ -343,7 +394,9 @@ begin
   for m: MissId do
     if !done & miss[m].busy & miss[m].line = l then
       done := true;
-      fetch_queue[i].state := FETCH_PARKED;
+      rewind := true;
+      rewind_any := false;
+      rewind_id := m;
     endif;
   endfor;
 
@@ -364,7 +417,12 @@ begin
   endfor;
 
   if !done then
-    fetch_queue[i].state := FETCH_PARKED;
+    rewind := true;
+    rewind_any := true;
+  endif;
+
+  if rewind then
+    fetch_queue[i].state := FETCH_RETRY;
   endif;
 end;
 
@@ -375,32 +433,45 @@ var
   ready: boolean;
   leaving: boolean;
   fill_cycle: FillCycle;
-  fill_start: boolean;
+  fill_waiting: boolean;
+  fill_squashed: boolean;
+  fill_snooped: boolean;
   candidate: BeatChoice;
+  pointer: FetchCount;
+  blocked_now: boolean;
+  issue: boolean;
   f1: FetchCount;
   f2: FetchCount;
-  freed: boolean;
+  rewind: boolean;
+  rewind_any: boolean;
+  rewind_id: MissId;
+  freed: array [MissId] of boolean;
   s1_valid: boolean;
   s1_line: Line;
   s1_hit: array [Way] of boolean;
   s2_valid: boolean;
+  s2_cleared: boolean;
   old_r1: Beat;
   squashed_before: boolean;
   victim_found: boolean;
   m: MissId;
   h: Half;
   sending: boolean;
-  parked_before: array [FetchIndex] of boolean;
 begin
   ready := FetchReady();
   fill_cycle := fill.cycle;
+  fill_waiting := fill.waiting;
   candidate := FillCandidate();
   f2 := OldestInState(FETCH_F2);
-  freed := false;
+  s2_valid := s2.valid;
   old_r1 := r1;
-  for i: FetchIndex do
-    parked_before[i] := i < fetch_count & fetch_queue[i].state = FETCH_PARKED;
+  for k: MissId do
+    freed[k] := false;
   endfor;
+  if fill_waiting | fill_cycle != 0 then
+    fill_squashed := miss[fill.id].squashed;
+    fill_snooped := s2_valid & miss[fill.id].line = s2.line;
+  endif;
 
   -- ports seen by the neighbours this cycle
   leaving := fetch_count > 0 & fetch_queue[0].state = FETCH_RESPONSE;
@@ -432,6 +503,7 @@ begin
     l2[m].busy := true;
     l2[m].line := miss[m].line;
     l2[m].critical := miss[m].critical;
+    undefine miss[m].critical;
     if BUG_L2_STALE_DATA then
       l2[m].floor := 0;
     else
@@ -442,16 +514,23 @@ begin
     miss_out.valid := false;
   endif;
 
-  -- who owns the memory ports
-  fill_start := fill_cycle = 0
-              & candidate != MISS_COUNT
-              & (BUG_FILL_NO_WAIT | OldestInState(FETCH_LOOKUP) = FQ_DEPTH)
-              & (!BUG_FILL_WAITS_PARKED | OldestToLookUp() = FQ_DEPTH & OldestInState(FETCH_PARKED) = FQ_DEPTH);
-  if fill_cycle = 0 & !fill_start then
-    f1 := OldestToLookUp();
+  -- F1 takes the oldest request not yet looked up, and waits with it after a rewind
+  pointer := OldestToLookUp();
+  if BUG_WAKE_BEFORE_PARK then
+    blocked_now := block.valid;
   else
-    f1 := FQ_DEPTH;
+    blocked_now := block.valid & (block.any ? AllMissBusy() : miss[block.id].busy);
   endif;
+  f1 := FQ_DEPTH;
+  if fill_cycle = 0 & pointer < FQ_DEPTH then
+    if !blocked_now then
+      f1 := pointer;
+    elsif BUG_YOUNGER_PASSES_WAITING & pointer + 1 < fetch_count
+          & fetch_queue[pointer + 1].state = FETCH_LOOKUP then
+      f1 := pointer + 1;
+    endif;
+  endif;
+  issue := f1 < FQ_DEPTH;
 
   -- S1 reads the mirror unless fill cycle 4 writes it
   s1_valid := snoop_count > 0 & (fill_cycle != 4 | BUG_SNOOP_READS_DURING_FILL_WRITE);
@@ -462,54 +541,49 @@ begin
     endfor;
   endif;
 
-  -- F2 and F1
+  -- F2, then F1, whose lookup a rewind drops
+  rewind := false;
   if f2 < FQ_DEPTH then
-    LookupF2(f2);
+    LookupF2(f2, rewind, rewind_any, rewind_id);
   endif;
-  if f1 < FQ_DEPTH then
+  if issue & !rewind then
     fetch_queue[f1].state := FETCH_F2;
   endif;
 
-  -- squashed entries with both beats in are released without a fill
+  -- squashed and disabled entries with both beats in are freed without a fill
   for k: MissId do
-    if miss[k].busy & miss[k].squashed & miss[k].have[0] & miss[k].have[1]
+    if miss[k].busy & miss[k].have[0] & miss[k].have[1] & (miss[k].squashed | !miss[k].fill_ok)
        & !(fill_cycle != 0 & fill.id = k) then
       ClearMiss(k);
-      freed := true;
+      freed[k] := true;
     endif;
   endfor;
 
   -- fill cycles 1 to 3
-  if fill_start then
-    m := candidate;
-    if enable | BUG_ENABLE_UNSAMPLED then
-      fill.id := m;
-      fill.enable := enable;
-      victim_found := false;
-      for w: Way do
-        if !victim_found & !valid[w] then
-          victim_found := true;
-          fill.victim := w;
-        endif;
-      endfor;
-      if !victim_found then
-        fill.victim := lru;
+  if fill_cycle = 1 then
+    victim_found := false;
+    for w: Way do
+      if !victim_found & !valid[w] then
+        victim_found := true;
+        fill.victim := w;
       endif;
-      if !BUG_NO_VICTIM_CLEAR then
-        valid[fill.victim] := false;
-      endif;
-      if fill.enable then
-        data[fill.victim][0].line := miss[m].line;
-        data[fill.victim][0].version := miss[m].data[0];
-      endif;
-      fill.cycle := 2;
-    else
-      -- cache disabled: the waiters already took their blocks from the buffer
-      ClearMiss(m);
-      freed := true;
+    endfor;
+    if !victim_found then
+      fill.victim := lru;
     endif;
+    if !BUG_NO_VICTIM_CLEAR then
+      valid[fill.victim] := false;
+      undefine tag[fill.victim];
+      undefine mirror[fill.victim];
+      undefine data[fill.victim];
+    endif;
+    if enable | !BUG_ENABLE_UNSAMPLED then
+      data[fill.victim][0].line := miss[fill.id].line;
+      data[fill.victim][0].version := miss[fill.id].data[0];
+    endif;
+    fill.cycle := 2;
   elsif fill_cycle = 2 then
-    if (BUG_ENABLE_UNSAMPLED & enable) | (!BUG_ENABLE_UNSAMPLED & fill.enable) then
+    if enable | !BUG_ENABLE_UNSAMPLED then
       data[fill.victim][1].line := miss[fill.id].line;
       data[fill.victim][1].version := miss[fill.id].data[1];
     endif;
@@ -518,7 +592,26 @@ begin
     fill.cycle := 4;
   endif;
 
-  -- R1 stores its beat and wakes the entries that waited before this cycle
+  -- the fill starts once no taken request is due for its first lookup
+  if fill_waiting then
+    if fill_squashed then
+      ClearFill();
+    elsif !fill_snooped & !ready
+          & (BUG_FILL_IGNORES_LOOKUP | !issue)
+          & (!BUG_FILL_WAITS_PARKED | pointer = FQ_DEPTH) then
+      fill.waiting := false;
+      fill.cycle := 1;
+    endif;
+  elsif fill_cycle = 0 & candidate != MISS_COUNT then
+    fill.id := candidate;
+    if BUG_FILL_NO_WAIT then
+      fill.cycle := 1;
+    else
+      fill.waiting := true;
+    endif;
+  endif;
+
+  -- R1 stores its beat, samples the enable with the last one, and wakes the requests that waited before this cycle
   if old_r1.valid then
     m := old_r1.id;
     h := old_r1.half;
@@ -530,6 +623,9 @@ begin
     endif;
     miss[m].have[h] := true;
     miss[m].data[h] := old_r1.version;
+    if miss[m].have[1 - h] then
+      miss[m].fill_ok := enable | BUG_ENABLE_UNSAMPLED;
+    endif;
     for i: FetchIndex do
       if i < fetch_count & i != f2 & fetch_queue[i].state = FETCH_WAIT then
         if fetch_queue[i].miss = m & fetch_queue[i].half = h then
@@ -561,19 +657,26 @@ begin
   endif;
 
   -- S2 compares the snoop with the mirror and with every tracked address
-  s2_valid := s2.valid;
   if fill_cycle = 4 then
     squashed_before := miss[fill.id].squashed;
   endif;
   if s2_valid then
+    s2_cleared := false;
     for w: Way do
-      if s2.hit[w] then
-        valid[w] := false;
+      if s2.hit[w] & !(BUG_SNOOP_CLEARS_FIRST_WAY & s2_cleared) then
+        if valid[w] then
+          Invalidate(w);
+        endif;
+        s2_cleared := true;
       endif;
     endfor;
     for i: FetchIndex do
-      if i < fetch_count & fetch_queue[i].line = s2.line then
-        if !(i = 0 & leaving) then
+      if i < fetch_count & fetch_queue[i].line = s2.line & !(i = 0 & leaving) then
+        if fetch_queue[i].state = FETCH_LOOKUP | fetch_queue[i].state = FETCH_RETRY
+           | fetch_queue[i].state = FETCH_F2 then
+          -- not yet looked up, or in F1: it still takes its lookup
+          fetch_queue[i].retry := true;
+        else
           Squash(i);
         endif;
       endif;
@@ -588,7 +691,7 @@ begin
   -- fill cycle 4; its valid set wins over a clear of the old line in the same cycle
   if fill_cycle = 4 then
     m := fill.id;
-    if fill.enable | BUG_ENABLE_UNSAMPLED then
+    if enable | !BUG_ENABLE_UNSAMPLED then
       tag[fill.victim] := miss[m].line;
       mirror[fill.victim] := miss[m].line;
     endif;
@@ -597,16 +700,16 @@ begin
         valid[fill.victim] := true;
       endif;
     elsif BUG_FILL_IGNORES_S2 then
-      if fill.enable & !squashed_before then
+      if !squashed_before then
         valid[fill.victim] := true;
       endif;
-    elsif fill.enable & !miss[m].squashed then
+    elsif !miss[m].squashed then
       valid[fill.victim] := true;
     endif;
     lru := (fill.victim + 1) % WAY_COUNT;
     ClearMiss(m);
     ClearFill();
-    freed := true;
+    freed[m] := true;
   endif;
 
   -- S1, S3 and the credit
@@ -646,13 +749,21 @@ begin
     endif;
   endif;
 
-  -- a freed miss-status entry lets parked lookups try again, including one parked by F2 in this cycle
-  if freed then
-    for i: FetchIndex do
-      if i < fetch_count & fetch_queue[i].state = FETCH_PARKED & (parked_before[i] | !BUG_WAKE_BEFORE_PARK) then
-        fetch_queue[i].state := FETCH_RETRY;
-      endif;
-    endfor;
+  -- F1 waits from a rewind until its miss-status entry is seen free, which also covers an entry freed in the rewind cycle
+  if rewind then
+    block.valid := true;
+    block.any := rewind_any;
+    if rewind_any then
+      undefine block.id;
+    else
+      block.id := rewind_id;
+    endif;
+  elsif BUG_WAKE_BEFORE_PARK then
+    if block.valid & (block.any ? exists k: MissId do freed[k] endexists : freed[block.id]) then
+      ClearBlock();
+    endif;
+  elsif !blocked_now then
+    ClearBlock();
   endif;
 
   -- response register and acceptance
@@ -666,6 +777,7 @@ begin
     fetch_queue[fetch_count].line := input_fetch.line;
     fetch_queue[fetch_count].half := input_fetch.half;
     fetch_queue[fetch_count].state := FETCH_LOOKUP;
+    fetch_queue[fetch_count].retry := false;
     fetch_count := fetch_count + 1;
     expected[expected_count].line := input_fetch.line;
     expected[expected_count].half := input_fetch.half;
@@ -702,6 +814,7 @@ begin
   ClearBeat(r0);
   ClearBeat(r1);
   ClearFill();
+  ClearBlock();
   undefine snoop_queue;
   snoop_count := 0;
   undefine s2;
@@ -754,7 +867,7 @@ begin
     acknowledged[l] := 0;
   endfor;
   stores_left := STORE_COUNT;
-  disable_left := 1;
+  disable_left := DISABLE_COUNT;
   undefine input_fetch;
   undefine input_snoop;
 end;
@@ -811,13 +924,13 @@ ruleset beat: BeatChoice; v: Version do
   endruleset;
 endruleset;
 
--- the cache enable is a configuration register and changes at a clock edge; one disable per trace
+-- the cache enable is a configuration register and changes at a clock edge
 rule "cache disable"
   enable & disable_left > 0
 ==>
 begin
   enable := false;
-  disable_left := 0;
+  disable_left := disable_left - 1;
 end;
 
 rule "cache enable"
@@ -842,13 +955,6 @@ invariant "valid way holds its own line, not stale after the acknowledge"
       endforall
   endforall;
 
-invariant "no line valid in two ways"
-  forall w: Way do
-    forall x: Way do
-      (w != x & valid[w] & valid[x]) -> tag[w] != tag[x]
-    endforall
-  endforall;
-
 invariant "mirror equals tag"
   forall w: Way do
     isundefined(tag[w]) | (!isundefined(mirror[w]) & tag[w] = mirror[w])
@@ -869,8 +975,18 @@ invariant "no waiter for a half already in the buffer"
       -> !miss[fetch_queue[i].miss].have[fetch_queue[i].half]
   endforall;
 
-invariant "a fill never delays an accepted request"
-  fill.cycle != 0 -> OldestInState(FETCH_LOOKUP) = FQ_DEPTH;
+invariant "no fill while a first lookup is due"
+  fill.cycle != 0
+    -> (OldestToLookUp() = FQ_DEPTH | fetch_queue[OldestToLookUp()].state = FETCH_RETRY);
+
+invariant "lookups keep request order"
+  forall i: FetchIndex do
+    forall j: FetchIndex do
+      (i < j & j < fetch_count
+       & (fetch_queue[i].state = FETCH_LOOKUP | fetch_queue[i].state = FETCH_RETRY))
+        -> fetch_queue[j].state = FETCH_LOOKUP
+    endforall
+  endforall;
 
 invariant "front end and queue agree"
   expected_count = fetch_count;

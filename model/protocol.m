@@ -180,10 +180,11 @@ begin
   endif;
 end;
 
+-- a parked request holds back every younger one
 function OldestLookup(): FetchCount;
 begin
   for i: FetchIndex do
-    if i < fetch_count & fetch_queue[i].state = FETCH_LOOKUP then
+    if i < fetch_count & (fetch_queue[i].state = FETCH_LOOKUP | fetch_queue[i].state = FETCH_PARKED) then
       return i;
     endif;
   endfor;
@@ -282,7 +283,7 @@ end;
 -- lookup
 
 rule "lookup"
-  OldestLookup() < FQ_DEPTH
+  OldestLookup() < FQ_DEPTH & fetch_queue[OldestLookup()].state = FETCH_LOOKUP
 ==>
 var
   i: FetchIndex;
