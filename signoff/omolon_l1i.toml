@@ -1,4 +1,4 @@
-include = ["signoff/omolon_l1i.limits.toml"]
+include = ["signoff/omolon_l1i.limits.toml", "signoff/omolon_l1i.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 

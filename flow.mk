@@ -1,0 +1,114 @@
+# Implementation flow of omolon_l1i through placement, on OpenROAD-flow-scripts
+#
+# A stage is redone when the content of its inputs changes, not their dates:
+# the checkout is laid anew each session while build/ stays. Each stage leaves
+# a stamp named by a hash of its inputs and of the stage before it.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_GOAL    := $(.DEFAULT_GOAL)
+FLOW_VARIANT ?= base
+FQ_DEPTH     ?= 8
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/omolon_l1i/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_CORES   := 4
+
+# The platform overwrites DONT_USE_CELLS unless it comes from the command
+# line. DFFHQx4 has no scan twin, so flops must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_CORES) FQ_DEPTH=$(FQ_DEPTH) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(if $(OMOLON_TOP),OMOLON_TOP=$(abspath $(OMOLON_TOP))) $(if $(SDC_FILE),SDC_FILE=$(SDC_FILE))
+
+# Stage inputs
+FLOW_RTL = $(or $(OMOLON_TOP),$(FLOW_ROOT)/rtl/omolon_l1i.sv) \
+  $(filter-out $(FLOW_ROOT)/rtl/omolon_l1i.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_SDC = $(or $(SDC_FILE),$(firstword $(wildcard $(FLOW_ROOT)/constraints/flow.sdc) \
+  $(FLOW_ROOT)/constraints/func.sdc))
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/set_rc.tcl
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl macro_halos.tcl place_pins.tcl pin_order.txt \
+  pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
+GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
+
+# Hash of a list of files (their names within the checkout and their
+# content) and of the settings, chained to the stage before
+flow_hash = $(shell (echo '$(2) $(patsubst $(FLOW_ROOT)/%,%,$(1))'; \
+  echo '$(FLOW_DONT_USE) $(FQ_DEPTH) $(DIE_WIDTH) $(DIE_HEIGHT)'; \
+  cat $(1) /dev/null) | sha1sum | cut -c1-16)
+SYNTH_HASH        := $(call flow_hash,$(SYNTH_INPUTS),$(FLOW_HOME))
+FLOORPLAN_HASH    := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
+GLOBAL_PLACE_HASH := $(call flow_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
+PLACE_HASH        := $(call flow_hash,,$(GLOBAL_PLACE_HASH))
+
+SYNTH_STAMP        := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
+FLOORPLAN_STAMP    := $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
+GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
+PLACE_STAMP        := $(FLOW_STAMPS)/place-$(PLACE_HASH)
+
+# A stamp whose database is gone counts for nothing.
+flow_drop_stamp = $(if $(wildcard $(FLOW_RESULTS)/$(2)),,$(shell rm -f $(FLOW_STAMPS)/$(1)-*))
+$(call flow_drop_stamp,synth,1_synth.odb)
+$(call flow_drop_stamp,floorplan,2_floorplan.odb)
+$(call flow_drop_stamp,global_place,3_3_place_gp.odb)
+$(call flow_drop_stamp,place,3_place.odb)
+
+.PHONY: synth floorplan global-place place ci-place check-floorplan power-sources place-report layout-image
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	rm -f $(FLOW_STAMPS)/synth-*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	rm -f $(FLOW_STAMPS)/floorplan-*
+	$(ORFS) do-floorplan
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
+	rm -f $(FLOW_STAMPS)/global_place-*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/place-*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+# CI: through global placement, then the flow's own checks on that database
+CI_SDC ?= $(FLOW_SDC)
+ci-place: $(GLOBAL_PLACE_STAMP)
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_SDC=$(abspath $(CI_SDC)) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+# Floorplan and scan targets on the latest placed database that is up to date
+CHECK_ODB ?= $(FLOW_RESULTS)/$(if $(wildcard $(PLACE_STAMP)),3_place.odb,$(if \
+  $(wildcard $(GLOBAL_PLACE_STAMP)),3_3_place_gp.odb,3_place_is_not_up_to_date.odb))
+check-floorplan:
+	FLOW_ODB=$(CHECK_ODB) FLOW_CONFIG=$(FLOW_CONFIG) PIN_ORDER=$(FLOW_ROOT)/flow/pin_order.txt \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Bump feed points for IR analysis, from the floorplan's M8 and M9 straps
+power-sources: $(FLOW_ROOT)/signoff/omolon_l1i.power.toml
+$(FLOW_ROOT)/signoff/omolon_l1i.power.toml: $(FLOORPLAN_STAMP) $(FLOW_ROOT)/flow/bump_sources.tcl
+	FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$@ \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources
+
+# Slow-corner setup after placement, worst path by group
+place-report: $(PLACE_STAMP)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
+
+# Picture of the placed layout
+layout-image: $(PLACE_STAMP)
+	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_VARIANT)_place.png \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+# Leave the including makefile's default target as it was.
+.DEFAULT_GOAL := $(FLOW_GOAL)
