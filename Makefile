@@ -3,7 +3,7 @@ SHELL := /bin/bash
 FQ_DEPTH ?= 8
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci bench model signoff handoff clean
+.PHONY: all ci bench model signoff clean
 
 all: place
 
@@ -21,8 +21,9 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Full sign-off from a clean checkout
-signoff: final
+# Whole sign-off; the flow stops at placement for now, so the checks that need the
+# routed layout fail and stand in signoff/pending.
+signoff: place
 	signoff run signoff/omolon_l1i.toml -j $(SIGNOFF_JOBS)
 
 clean:

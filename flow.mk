@@ -108,6 +108,7 @@ place-report: $(PLACE_STAMP)
 # Picture of the placed layout
 layout-image: $(PLACE_STAMP)
 	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_VARIANT)_place.png \
+	  FLOW_IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 
 # Leave the including makefile's default target as it was.

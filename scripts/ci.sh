@@ -36,7 +36,7 @@ mkdir -p build/ci
 jobs=${CI_JOBS:-8}
 
 step function signoff_step build/ci/function.log signoff/omolon_l1i.toml \
-  --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-function
+  --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
 step reset-x python3 scripts/x_after_reset.py
 step global-place make --no-print-directory ci-place
 step floorplan make --no-print-directory check-floorplan \

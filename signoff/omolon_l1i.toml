@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/results/asap7/omolon_l1i/base/1_synth.v"
+synth = "build/flow/results/asap7/omolon_l1i/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
 gds = "build/flow/results/asap7/omolon_l1i/base/6_final.gds"
 

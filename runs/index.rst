@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are slow-corner setup after the last stage
+reached, with scan flops, derates and 35 ps of uncertainty, and ideal clocks before the tree. Area is the standard
+cell area without fill, taps and macros. A dash is a figure the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 9 9 8 9 8 13
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial-1
+     - 88f50db
+     - detailed placement, failed (DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial-2
+     - 88f50db
+     - detailed placement, failed (DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial-3
+     - ad02884
+     - detailed placement
+     - -2.5
+     - -2.5
+     - -
+     - -
+     - -
+     - 5,538
+   * - ir-1
+     - ad02884
+     - IR estimate on trial-3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Records
+-------
+
+.. toctree::
+
+   trial-1
+   trial-3
+   ir-1
