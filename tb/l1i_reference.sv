@@ -200,7 +200,6 @@ package l1i_reference;
 
     function void snoop(line_t line);
       int set;
-      int way;
       bit error;
       set = int'(line[6:0]);
       error = 0;
@@ -213,8 +212,11 @@ package l1i_reference;
         end
       end
       if (error) parity_events++;
-      way = find(line);
-      if (way >= 0) valid[set][way] = 0;
+
+      // A line filled again after the cache was enabled can sit in two ways
+      for (int index = 0; index < 4; index++) begin
+        if (valid[set][index] && tag[set][index] == line[33:7]) valid[set][index] = 0;
+      end
     endfunction
   endclass
 

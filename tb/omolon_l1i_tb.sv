@@ -122,6 +122,7 @@ module omolon_l1i_tb;
     longint taken;
     int beats;
     longint due;
+    longint second;
   } l2_entry_t;
 
   l2_entry_t l2 [2];
@@ -165,6 +166,8 @@ module omolon_l1i_tb;
   bit response_retry [block_t];
   longint write_cycles [$];
   int reset_queue = 0;
+  longint ready_low_start = -1;
+  int ready_low_length [longint];
 
   // AXI master
 
@@ -451,6 +454,13 @@ module omolon_l1i_tb;
         model.check_reset_outputs(fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit, snoop_ack);
       end
 
+      // Stretches of fetch_req_ready low, by their first cycle
+      if (!fetch_req_ready && ready_low_start < 0) ready_low_start = cycle;
+      if (fetch_req_ready && ready_low_start >= 0) begin
+        ready_low_length[ready_low_start] = int'(cycle - ready_low_start);
+        ready_low_start = -1;
+      end
+
       // Snoop credits and acknowledges
       if (snoop_credit) begin
         credits++;
@@ -502,6 +512,7 @@ module omolon_l1i_tb;
         miss_cycle = cycle;
         l2[miss_id].taken = cycle;
         l2[miss_id].beats = 0;
+        l2[miss_id].second = NEVER;
         l2[miss_id].due = cycle + l2_latency_min + random_below(l2_latency_max - l2_latency_min + 1);
       end
       if (refill_valid) begin
@@ -512,6 +523,8 @@ module omolon_l1i_tb;
           second_beat_of[l2[refill_id].taken] = cycle;
           l2[refill_id].active = 0;
           fills_seen++;
+        end else if (l2[refill_id].second != NEVER) begin
+          l2[refill_id].due = l2[refill_id].second;
         end else begin
           l2[refill_id].due = cycle + l2_gap_min + random_below(l2_gap_max - l2_gap_min + 1);
         end
@@ -1779,7 +1792,7 @@ module omolon_l1i_tb;
     default_l2();
   endtask
 
-  // Hits taken around the R1 cycle of a second beat, while the fill waits for them
+  // Hits taken around the R1 cycle of a second beat and in the cycle after it, while the fill waits for them
   task automatic models_hit_near_fill();
     bit seen [int];
     line_t hit_line;
@@ -1803,7 +1816,7 @@ module omolon_l1i_tb;
                        taken - second_beat_of[missed], latency));
       end
     end
-    require_offsets("hit taken from R1 of the second beat", seen, -1, 0);
+    require_offsets("hit taken from R1 of the second beat", seen, -1, 1);
     default_l2();
   endtask
 
@@ -1870,6 +1883,248 @@ module omolon_l1i_tb;
     default_l2();
   endtask
 
+  function automatic line_t line_in_way(int set, int way);
+    return {model.cache.tag[set][way], 7'(set)};
+  endfunction
+
+  // The victim after a hit on one way, leaving the model as it was
+  function automatic int victim_after_hit(int set, int way);
+    bit saved [3];
+    int result;
+    for (int index = 0; index < 3; index++) saved[index] = model.cache.plru[set][index];
+    model.cache.touch(set, way);
+    result = model.cache.victim(set);
+    for (int index = 0; index < 3; index++) model.cache.plru[set][index] = saved[index];
+    return result;
+  endfunction
+
+  // Beats of an outstanding miss at fixed cycles
+  task automatic schedule_beats(line_t line, longint first, longint second);
+    int found;
+    found = -1;
+    for (int id = 0; id < 2; id++) begin
+      if (l2[id].active && l2[id].line == line && l2[id].beats == 0) found = id;
+    end
+    if (found < 0) begin
+      fail($sformatf("no outstanding miss for line %h to schedule", line));
+      return;
+    end
+    l2[found].due = first;
+    l2[found].second = second;
+  endtask
+
+  task automatic wait_acknowledges();
+    while (store_list.size() > 0 || snoop_valid || model.unacked.size() > 0) @(negedge clk);
+  endtask
+
+  // A request waits on a squashed entry with two hits behind it, and its entry frees a few cycles before
+  // or after the second beat of another miss into the hits' set. Released before that fill waits, the
+  // hits are looked up first and move the victim; released later, the fill runs first and takes the
+  // first hit's way.
+  task automatic models_release_near_fill();
+    int held_low [int];
+    string text;
+    int set;
+    set = 100;
+    for (int round = 0; round < 10; round++) begin
+      line_t ways [4];
+      line_t held;
+      line_t incoming;
+      line_t first_hit;
+      line_t second_hit;
+      int offset;
+      int first_way;
+      longint missed;
+      longint start;
+      longint fill_beat;
+      longint released;
+      bit first_missed;
+      bit hits_first;
+      offset = round < 5 ? round - 5 : round - 4;
+      resynchronize();
+      for (int way = 0; way < 4; way++) begin
+        ways[way] = make_line(5800 + way, set);
+        serial_fetch(block_of(ways[way], 0));
+      end
+      held = make_line(5820 + round, set + 1);
+      incoming = make_line(5840 + round, set);
+      first_way = model.cache.victim(set);
+      first_hit = line_in_way(set, first_way);
+      second_hit = line_in_way(set, victim_after_hit(set, first_way));
+
+      // Both misses held by the L2, and the first one squashed
+      fixed_l2(1000, 1);
+      start = cycle;
+      fetch(block_of(held, 0));
+      fetch(block_of(incoming, 0));
+      wait_miss(cycle, missed);
+      wait_miss(missed, missed);
+      store(held);
+      wait_acknowledges();
+
+      // The waiting request and the two hits behind it
+      fetch(block_of(held, 1));
+      fetch(block_of(first_hit, 1));
+      fetch(block_of(second_hit, 0));
+      while (front_end_queue.size() > 0) @(negedge clk);
+      fill_beat = cycle + 14;
+      schedule_beats(incoming, fill_beat - 8, fill_beat);
+      schedule_beats(held, fill_beat - 6, fill_beat + offset);
+      fixed_l2(3, 2);
+      if (trace) begin
+        $display("%0d release case: fill beat in cycle %0d, entry freed by a beat %0d from it", cycle, fill_beat, offset);
+      end
+      drain(4);
+
+      released = model.misses[held][$].presented;
+      held_low[offset] = 0;
+      foreach (ready_low_length[first]) begin
+        if (first > fill_beat && first <= fill_beat + 4) held_low[offset] = ready_low_length[first];
+      end
+      if (trace) $display("second miss of the released request %0d cycles after the fill's second beat",
+                          released - fill_beat);
+      first_missed = model.misses_since(first_hit, start) != 0;
+      hits_first = offset < 0;
+      if (model.misses_since(second_hit, start) != 0) fail($sformatf("second hit on %h missed", second_hit));
+      if (first_missed && hits_first) begin
+        fail($sformatf("entry freed by a beat %0d cycles from the fill's second beat: first hit on %h missed", offset,
+                       first_hit));
+      end
+      if (!first_missed && !hits_first) begin
+        fail($sformatf("entry freed by a beat %0d cycles from the fill's second beat: first hit on %h looked up %s",
+                       offset, first_hit, "before the fill"));
+      end
+      if (model.misses_since(held, start) != 2) fail($sformatf("line %h did not miss again after its squash", held));
+
+      // Every way of the set, as the lookups and fills in the order above leave it
+      if (hits_first) begin
+        void'(model.cache.lookup(first_hit));
+        void'(model.cache.lookup(second_hit));
+        model.cache.fill(incoming);
+      end else begin
+        model.cache.fill(incoming);
+        void'(model.cache.lookup(second_hit));
+        model.cache.fill(first_hit);
+      end
+      model.cache.fill(held);
+      for (int way = 0; way < 4; way++) serial_fetch(block_of(ways[way], 1));
+      serial_fetch(block_of(incoming, 1));
+    end
+    // A fill alone holds fetch_req_ready low for five cycles, so a longer stretch shows that it waited for
+    // the first lookups of the requests behind the released one
+    text = "";
+    foreach (held_low[offset]) text = $sformatf("%s %0d:%0d", text, offset, held_low[offset]);
+    $display("fetch_req_ready low after the fill's second beat, by release offset:%s", text);
+    if (!held_low.exists(-1) || held_low[-1] <= 5) fail("no fill waited for the lookups behind a released request");
+    default_l2();
+  endtask
+
+  // A request waits on a squashed entry with hits and then a miss behind it; none of them may be looked
+  // up before it, so the miss leaves after its own second miss
+  task automatic models_waiting_order();
+    line_t hits [3];
+    for (int index = 0; index < 3; index++) begin
+      hits[index] = make_line(5860 + index, 102);
+      serial_fetch(block_of(hits[index], 0));
+    end
+    for (int round = 0; round < 6; round++) begin
+      line_t held;
+      line_t cold;
+      longint missed;
+      longint start;
+      held = make_line(5870 + round, 103);
+      cold = make_line(5880 + round, 104);
+      fixed_l2(10 + 3 * round, 2);
+      fetch(block_of(held, 0));
+      wait_miss(cycle, missed);
+      store(held);
+      wait_acknowledges();
+      start = cycle;
+      fetch(block_of(held, 1));
+      for (int index = 0; index <= round % 3; index++) fetch(block_of(hits[index], 1));
+      fetch(block_of(cold, round[0]));
+      drain(4);
+      foreach (hits[index]) begin
+        if (model.misses_since(hits[index], start) != 0) fail($sformatf("hit on %h missed", hits[index]));
+      end
+      if (model.misses_since(held, start) != 1 || model.misses_since(cold, start) != 1) begin
+        fail($sformatf("%0d misses for the waiting line and %0d for the younger one, expected one each",
+                       model.misses_since(held, start), model.misses_since(cold, start)));
+      end else if (model.misses[cold][$].presented <= model.misses[held][$].presented) begin
+        fail($sformatf("miss of the younger line %h in cycle %0d, before the waiting request's miss in cycle %0d",
+                       cold, model.misses[cold][$].presented, model.misses[held][$].presented));
+      end
+    end
+    default_l2();
+  endtask
+
+  // A line still valid while the cache is disabled is fetched, and the enable is set again before its last
+  // beat, so the fill puts a second copy into another way. Odd rounds hold the first copy in way 3 and put
+  // the second into way 0, even rounds hold it in way 0 and put the second into way 2. A snoop must clear
+  // both copies.
+  task automatic models_second_copy();
+    int set;
+    set = 105;
+    for (int round = 0; round < 4; round++) begin
+      line_t line;
+      line_t others [3];
+      longint missed;
+      longint start;
+      int replaced;
+      int original;
+      resynchronize();
+      line = make_line(5900 + round, set);
+      for (int index = 0; index < 3; index++) others[index] = make_line(5910 + 3 * round + index, set);
+      if (round[0]) begin
+        foreach (others[index]) serial_fetch(block_of(others[index], 0));
+        serial_fetch(block_of(line, 0));
+      end else begin
+        serial_fetch(block_of(line, 0));
+        foreach (others[index]) serial_fetch(block_of(others[index], 0));
+        serial_fetch(block_of(line, 1));
+      end
+      original = model.cache.find(line);
+      replaced = model.cache.victim(set);
+      if (replaced == original || replaced != (round[0] ? 0 : 2) || original != (round[0] ? 3 : 0)) begin
+        fail($sformatf("line %h in way %0d with the victim in way %0d", line, original, replaced));
+      end
+
+      // Miss with the cache disabled, enable set again long before the last beat
+      axi_write(8'h00, 32'h2);
+      cycles(6);
+      fixed_l2(40, 2);
+      start = cycle;
+      void'(model.cache.lookup(line));
+      fetch(block_of(line, round[1]));
+      wait_miss(cycle, missed);
+      write_cycles.delete();
+      axi_write(8'h00, 32'h3);
+      default_l2();
+      drain();
+      if (model.misses_since(line, start) != 1) begin
+        fail($sformatf("fetch of %h with the cache disabled did not miss", line));
+      end
+      if (write_cycles.size() != 1 || write_cycles[0] + 4 > second_beat_of[missed]) begin
+        fail("enable not set four cycles before the last beat");
+      end
+      model.cache.fill(line);
+
+      // Both copies hit with one block
+      start = cycle;
+      fetch(block_of(line, 0));
+      fetch(block_of(line, 1));
+      drain();
+      if (model.misses_since(line, start) != 0) fail($sformatf("line %h in two ways missed", line));
+      void'(model.cache.lookup(line));
+
+      // The snoop clears both, so the line misses and returns the new data; the way that the second copy
+      // took shows that its fill ran
+      serial_snoop(line);
+      serial_fetch(block_of(line, round[1]));
+      foreach (others[index]) serial_fetch(block_of(others[index], 1));
+    end
+  endtask
+
   task automatic test_models();
     models_squashed_miss();
     models_l2_duty();
@@ -1879,6 +2134,9 @@ module omolon_l1i_tb;
     models_hit_near_fill();
     models_third_miss();
     models_enable_pulse();
+    models_release_near_fill();
+    models_waiting_order();
+    models_second_copy();
   endtask
 
   // Run
@@ -1889,6 +2147,7 @@ module omolon_l1i_tb;
       l2[id].active = 0;
       l2[id].beats = 0;
       l2[id].due = NEVER;
+      l2[id].second = NEVER;
     end
     axi_current.kind = 0;
     axi_current.addr = '0;
