@@ -29,7 +29,7 @@ fetch, miss, refill and snoop pins along the north edge.
 | utilization | 54% at freeze | 53.5% on 226 x 170 um | `trial-3`, scripts/check_floorplan.tcl |
 | cells | about 48,000 | 38,359 placed at FQ_DEPTH 8 | `trial-3`, scripts/cell_count.py |
 | static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 3.0% VDD, 3.5% VSS at an activity-0.5 estimate (estimate, not a pass) | `ir-1` |
-| function | bench passes, coverage 90%, mutants | 12 runs pass; 100% lines and branches; 28 of 30 and 20 of 20 mutants | signoff on commit 1fa1204 |
+| function | bench passes, coverage 90%, mutants | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 mutants | signoff on commit ab7dcbe |
 
 Figures that rest on the typical-only fakeram views, or on the assumed macro powers, are estimates.
 
@@ -40,7 +40,9 @@ self-checking bench with twelve runs, constraints for both modes, and the flow t
 designed floorplan, with scan flops and eight chains stitched by placement.
 
 Open: clock tree, routing, GDS and the whole sign-off run; hold; the static IR drop, which the estimate puts above
-the limit; the final outline at RTL freeze. These stand in signoff/pending and are listed in runs/.
+the limit; the final outline at RTL freeze. These stand in signoff/pending and are listed in runs/. One mutant
+survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in cycles with
+fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is low.
 
 ## Layout of the repository
 
