@@ -119,8 +119,9 @@ Every unit is one SystemVerilog module in its own file under rtl/.
      - wrapper for the ASAP7 integrated clock gate
 
 The parity and squash counters run on clk beside their events, and l1i_csr reads them over an ordinary timed
-path. FQ_DEPTH is 8. It will be set between 6 and 12 after the trial synthesis, to
-bring the placed cell count nearest 48,000.
+path. FQ_DEPTH is 8. The trial synthesis gave 38,359 placed cells at 8 and 45,695 at 12 (runs trial-3 and
+trial-5), so 12 comes nearest the planned 48,000. The depth stays at 8 until the bench passes at 12 and the F2
+join path meets timing there, as the run record of trial-4 explains.
 
 Each wide register bank has its own clock gate, placed in its unit beside the bank. There is one for each
 fetch-queue entry, each refill-buffer half, each snoop-queue entry, the response register and the R0 data
@@ -381,8 +382,9 @@ flop.
 Floorplan
 ---------
 
-The die is a rectangle of about 4:3 with the long edge north. The first trial outline is 220 by 165 um. It is
-a trial only, and it will be fixed at RTL freeze by measurement, so that cells and macros fill 54% of the core
+The die is a rectangle of about 4:3 with the long edge north. The first trial outline was 220 by 165 um, and
+the placed trial at eight fetch-queue entries uses 226 by 170 um, at 53.5%. It is a trial only, and it will be
+fixed at RTL freeze by measurement, so that cells and macros fill 54% of the core
 as counted by the project's own utilization script. The derivation is in Main sizes and margins.
 
 The macros are placed from the data flow. Read data runs from the data row at the south edge up to the fetch

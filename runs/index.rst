@@ -45,6 +45,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - 5,538
+   * - trial-4
+     - ad02884
+     - detailed placement, FQ_DEPTH 12, 226 x 170 um
+     - -30.6
+     - -978
+     - -
+     - -
+     - -
+     - 6,664
+   * - trial-5
+     - da71b05
+     - detailed placement, FQ_DEPTH 12, 231 x 174 um
+     - -111.5
+     - -64,011
+     - -
+     - -
+     - -
+     - 6,667
    * - ir-1
      - ad02884
      - IR estimate on trial-3
@@ -61,5 +79,5 @@ Records
 .. toctree::
 
    trial-1
-   trial-3
+   trial-4
    ir-1

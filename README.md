@@ -5,8 +5,9 @@ processor. It returns one 32-byte fetch block with 32 predecode bits per cycle o
 cluster L2 as two 256-bit beats, critical beat first, and keeps itself coherent with data-side writes through a
 credited snoop channel and a mirror of its tags: a snoop invalidates the line and squashes every in-flight fetch,
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
-acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros and about
-46,000 standard cells. The block is not signed off: it is placed, not yet routed.
+acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros and 38,359
+placed standard cells at the present fetch-queue depth of eight entries. The block is not signed off: it is
+placed, not yet routed.
 
 ![Placed trial, FQ_DEPTH 8, 226 x 170 um](doc/images/placed_trial.png)
 
@@ -27,7 +28,7 @@ fetch, miss, refill and snoop pins along the north edge.
 | hold, fast corner | closed | not run: no clock tree yet | |
 | SLVT share | at most 35% of cells | 20.5% | `trial-3`, scripts/vt_share.py |
 | utilization | 54% at freeze | 53.5% on 226 x 170 um | `trial-3`, scripts/check_floorplan.tcl |
-| cells | about 48,000 | 38,359 placed at FQ_DEPTH 8 | `trial-3`, scripts/cell_count.py |
+| cells | about 48,000 | 38,359 placed at FQ_DEPTH 8; 45,695 at FQ_DEPTH 12, not yet adopted | `trial-3`, `trial-5`, scripts/cell_count.py |
 | static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 3.0% VDD, 3.5% VSS at an activity-0.5 estimate (estimate, not a pass) | `ir-1` |
 | function | bench passes, coverage 90%, mutants | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 mutants | signoff on commit ab7dcbe |
 
@@ -40,7 +41,10 @@ self-checking bench with twelve runs, constraints for both modes, and the flow t
 designed floorplan, with scan flops and eight chains stitched by placement.
 
 Open: clock tree, routing, GDS and the whole sign-off run; hold; the static IR drop, which the estimate puts above
-the limit; the final outline at RTL freeze. These stand in signoff/pending and are listed in runs/. One mutant
+the limit; the final outline at RTL freeze. These stand in signoff/pending and are listed in runs/. The fetch
+queue stays at eight entries although twelve come nearest the planned 48,000 cells: at twelve, one bench run
+(`+test=random +seed=2`) fails the hit-latency rule and the F2 join path misses the trial gate by 52 ps on the
+54% outline (runs/trial-4.rst). One mutant
 survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in cycles with
 fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is low.
 
