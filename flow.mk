@@ -55,7 +55,7 @@ $(call flow_drop_stamp,floorplan,2_floorplan.odb)
 $(call flow_drop_stamp,global_place,3_3_place_gp.odb)
 $(call flow_drop_stamp,place,3_place.odb)
 
-.PHONY: synth floorplan global-place place ci-place check-floorplan power-sources place-report layout-image
+.PHONY: synth floorplan global-place place ci-place check-floorplan power-sources place-report layout-image ir-estimate
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -110,6 +110,15 @@ layout-image: $(PLACE_STAMP)
 	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_VARIANT)_place.png \
 	  FLOW_IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+# Static IR estimate on the placed database, at a power-virus guess
+ir-estimate: $(PLACE_STAMP)
+	mkdir -p $(FLOW_WORK)/ir/$(FLOW_VARIANT)
+	IR_ODB=$(FLOW_RESULTS)/3_place.odb IR_SDC=$(FLOW_RESULTS)/3_place.sdc IR_SCALE=1.0 \
+	  IR_SOURCES=$(FLOW_ROOT)/signoff/omolon_l1i.power.toml IR_OUT=$(FLOW_WORK)/ir/$(FLOW_VARIANT) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/ir_estimate.tcl \
+	  | tee $(FLOW_WORK)/ir/$(FLOW_VARIANT)/ir_estimate.log
 
 # Leave the including makefile's default target as it was.
 .DEFAULT_GOAL := $(FLOW_GOAL)
