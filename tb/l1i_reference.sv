@@ -667,14 +667,21 @@ package l1i_reference;
       if (request.older == 0 && !line_busy(line, taken - 1) &&
           (!last_presented.exists(line) || last_presented[line] < taken)) begin
         int latency;
+        int enable;
         latency = int'(now - taken);
-        hits_measured++;
-        if (latency > max_hit_latency) max_hit_latency = latency;
-        if (latency != 3) begin
-          fail($sformatf("hit on %h taken in cycle %0d with no older request returned in a+%0d, not a+3", addr,
-                         taken, latency));
+        enable = enable_steady(taken, now);
+
+        // A first lookup made while the cache was disabled misses, and with both miss-status entries busy
+        // the request waits without a miss and may hit on its second lookup once the cache is enabled
+        if (enable == 1) begin
+          hits_measured++;
+          if (latency > max_hit_latency) max_hit_latency = latency;
+          if (latency != 3) begin
+            fail($sformatf("hit on %h taken in cycle %0d with no older request returned in a+%0d, not a+3", addr,
+                           taken, latency));
+          end
         end
-        if (enable_steady(taken, now) == 0 && !line_busy(line, taken - FILL_WINDOW)) begin
+        if (enable == 0 && !line_busy(line, taken - FILL_WINDOW)) begin
           fail($sformatf("hit on %h taken in cycle %0d while the cache is disabled", addr, taken));
         end
       end

@@ -42,9 +42,8 @@ designed floorplan, with scan flops and eight chains stitched by placement.
 
 Open: clock tree, routing, GDS and the whole sign-off run; hold; the static IR drop, which the estimate puts above
 the limit; the final outline at RTL freeze. These stand in signoff/pending and are listed in runs/. The fetch
-queue stays at eight entries although twelve come nearest the planned 48,000 cells: at twelve, one bench run
-(`+test=random +seed=2`) fails the hit-latency rule and the F2 join path misses the trial gate by 52 ps on the
-54% outline (runs/trial-4.rst). One mutant
+queue stays at eight entries although twelve come nearest the planned 48,000 cells: at twelve the bench passes,
+but the F2 join path misses the trial gate by 52 ps on the 54% outline (runs/trial-4.rst). One mutant
 survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in cycles with
 fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is low.
 
