@@ -98,16 +98,16 @@ results refer to the runs listed under Runs.
      - high
      - Interleaved VDD and VSS straps of the widest legal width on M8 and M9 over the whole die, every M9 strap
        under a pad fed, and an IR estimate before the outline is frozen.
-     - placed trial IR estimate, then signoff ir
-     - not run yet
+     - placed trial IR estimate (run ir-1), then signoff ir
+     - estimate over the limit: 3.0% VDD and 3.5% VSS at an activity-0.5 virus guess against 2.4%; open
    * - R12
      - The budget counted 1,141 ps as usable, leaving out derates, flip-flop setup and the early macro clock, and
        took the refill pins to be 150 um from way 0 instead of up to 280 um.
      - medium
      - The budget is given per endpoint (about 1,100 ps at a register, 950 ps at a macro input), and the R1 and fill
        paths are estimated from the floorplan.
-     - placed trial timing, worst paths by group
-     - not run yet
+     - placed trial timing, worst paths by group (run trial-3)
+     - WNS -2.5 ps after placement; F2 read 47.8 ps, fill write to a data macro 168.7 ps of slack
    * - R13
      - Each fakeram's Liberty view gives about 2.4 mW, so the 128x64 macros' added power comes out negative, which
        sign-off rejects.
@@ -122,7 +122,7 @@ results refer to the runs listed under Runs.
      - low
      - Move the mirror macros to the north-east band beside the snoop unit. The data row is about 182 um wide.
      - CI floorplan check (macros inside the core, halos, orientation)
-     - not run yet
+     - passes on trial-3; the data row is 182 um wide in a 221.7 um core
    * - R15
      - A fetch joins a miss in F2 in the same cycle in which its beat is stored in R1. The beat is handed only to
        entries that were already waiting, so the fetch never gets its data.
@@ -205,10 +205,11 @@ Every run was made on commit 1fa1204.
        1000, snoop_lookups_per_kcycle 1000, hit_latency_cycles 3 and snoop_ack_cycles 3.
    * - model run
      - ``bash model/run.sh``
-     - The protocol model checks 4,142,708 states in 140 s and the pipeline model 2,480,343 states in 102 s,
-       with no error.
+     - The protocol model checks 3,708,460 states in 124 s and the pipeline model, in two parts, 764,881 and
+       1,946,097 states in 37 s and 70 s, with no error (after the models followed the design as built).
    * - bad-variant run
      - ``bash model/run.sh --bad``
-     - Each of the 19 bad variants is caught with its expected message.
+     - Each of the 22 bad variants is caught with its expected message.
 
-R11 to R14 are checked by the flow, which has not yet been run in full.
+R11, R12 and R14 rest on the placed trial (runs trial-3 and ir-1). R13 waits for the first signoff power run,
+which needs the routed layout.

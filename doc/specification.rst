@@ -120,7 +120,7 @@ Every unit is one SystemVerilog module in its own file under rtl/.
 
 The parity and squash counters run on clk beside their events, and l1i_csr reads them over an ordinary timed
 path. FQ_DEPTH is 8. The trial synthesis gave 38,359 placed cells at 8 and 45,695 at 12 (runs trial-3 and
-trial-5), so 12 comes nearest the planned 48,000. The bench passes at every depth from 6 to 12. The depth stays at 8
+trial-5), so 12 comes nearest the planned 48,000. The bench passes at depths 6, 8, 10, 11 and 12. The depth stays at 8
 until the F2 join path meets timing at 12, as the run record of trial-4 explains.
 
 Each wide register bank has its own clock gate, placed in its unit beside the bank. There is one for each
