@@ -63,6 +63,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - 6,667
+   * - scan-1
+     - 9f4c8c6
+     - scan shift simulation on trial-3's netlist, passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ir-1
      - ad02884
      - IR estimate on trial-3
@@ -80,4 +89,5 @@ Records
 
    trial-1
    trial-4
+   scan-1
    ir-1
