@@ -27,6 +27,7 @@ fetch, miss, refill and snoop pins along the north edge.
 | setup, slow corner | closed in both modes, with OCV | -2.5 ps WNS after placement, ideal clocks (gate: -59 ps) | `trial-3` |
 | hold, fast corner | closed | not run: no clock tree yet | |
 | SLVT share | at most 35% of cells | 20.5% | `trial-3`, scripts/vt_share.py |
+| full scan | eight chains, none across a clock domain | 7 x 903 clk flops and 47 cfg_clk flops; shift simulation passes | `scan-1`, scripts/scan_shift_sim.py |
 | utilization | 54% at freeze | 53.5% on 226 x 170 um | `trial-3`, scripts/check_floorplan.tcl |
 | cells | about 48,000 | 38,359 placed at FQ_DEPTH 8; 45,695 at FQ_DEPTH 12, not yet adopted | `trial-3`, `trial-5`, scripts/cell_count.py |
 | static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 3.0% VDD, 3.5% VSS at an activity-0.5 estimate (estimate, not a pass) | `ir-1` |
