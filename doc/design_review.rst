@@ -1,12 +1,12 @@
 Omolon-L1I design review
 ========================
 
-The plan of the block was reviewed before any design work by working concrete cases through it step by step,
-and recomputing its area, pin, timing and IR budgets. Every finding came with a case that fails without its fix,
-and every fix is part of the specification. Findings R1 to R14 come from the first review, and R15 to R18 from a
+The plan of the block was reviewed before any design work by working concrete cases through it step by step, and
+recomputing its area, pin, timing and IR budgets. Every finding came with a case that fails without its fix, and
+every fix is part of the specification. Findings R1 to R14 come from the first review, and R15 to R18 from a
 second review of the revised plan. R19 to R21 were found by the Murphi models (models document, section
-Findings). Run names refer to the testbench runs under tb/ and to the Murphi models under model/. The
-results refer to the runs listed under Runs.
+Findings), and R22 by the placed trial at a fetch-queue depth of 12. Run names refer to the testbench runs under
+tb/ and to the Murphi models under model/. The results refer to the runs listed under Runs.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +184,20 @@ results refer to the runs listed under Runs.
        fill.
      - model/pipeline.m (no fill cycle while a request waits for its first lookup), models and latency runs
      - passes in the model run and the signoff run, BUG_FILL_NO_WAIT caught
+   * - R22
+     - With a fetch queue of 12 entries on the 231 x 174 um outline (run trial-5), the F2 join path misses placed
+       timing at the slow corner: F2 address, miss-status compare, join select of the refill-buffer or R1 block
+       onto the F2 block, two 90 ps wire repeaters and a fan-out to every entry's block register. WNS -111.5 ps,
+       TNS -64 ns.
+     - high
+     - F2 marks a join in the entry and registers the miss-status entry and half. The entry, or the response
+       register at the head, copies the block from the refill buffer in the next cycle through a 4:1
+       multiplexer. The buffer holds the line until fill cycle 4 and no lookup runs during a fill. A joined
+       request with no older one leaves in cycle a+4.
+     - joins, squash, flush, models and random runs at depths 6, 8, 10 and 12; model/pipeline.m (a due copy
+       finds its half in the refill buffer); placed trial at 12 entries (FLOW_VARIANT fq12)
+     - all 12 runs pass at each depth, 22 bad model variants caught; placed WNS -16.2 ps, TNS -2.1 ns, now on
+       the F2 hit path (valid-bit read, way select, block registers); open
 
 Runs
 ----

@@ -184,7 +184,9 @@ address again. Retry is set exactly when the request was squashed, as defined un
 Invalidate-all. A parity error or a disabled cache never causes a retry.
 
 A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
-response in cycle a+3. The specification's bound is four cycles. Older requests that miss hold younger hits
+response in cycle a+3. A request that joins a miss whose wanted half has already arrived (its line has both
+beats in but is not yet filled, for example) returns in cycle a+4 under the same conditions. The specification's
+bound is four cycles. Older requests that miss hold younger hits
 behind them, because responses keep request order. A fill waits until no taken request is due for its first
 lookup, so it never delays the first lookup of a request that was already taken. A request that must wait for a miss-status entry (its
 line's entry is squashed, or none is free) is looked up again once an entry frees, which may be after a fill.
@@ -431,7 +433,7 @@ Requests that meet
    * - fetch and snoop on one line, the snoop resolving before, during or after the fetch's lookup
      - as in the table under Snoops
    * - a fetch looked up while its line's beat is in the cycle after the pins, on its way to the refill buffer
-     - the fetch joins and takes that beat in the same cycle, as if the buffer held it
+     - the fetch joins as if the buffer held that beat, and takes it from the buffer one cycle later
    * - a fetch to a line whose miss is outstanding
      - joins the miss and returns with its critical or second beat
    * - a fetch to a line whose miss-status entry is squashed

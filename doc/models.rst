@@ -105,8 +105,9 @@ cache enable is a configuration register, so it changes between cycles in a rule
 evaluates, from the registers at the start of the cycle, the response and acknowledge seen by the
 neighbours, F1 (the oldest request not yet looked up, held while a fill owns the ports and while F1
 waits for a miss-status entry after sending a request back), S1 (mirror read, skipped in fill cycle 4),
-F2 (tag compare, which misses while the cache is disabled, miss-status compare, refill buffer and R1
-bypass, or the request sent back to F1), fill cycles 1 to 4 and the fill sequencer's wait, R1 (buffer
+the copy of a block that joined in the last cycle from its refill buffer, F2 (tag compare, which misses
+while the cache is disabled, miss-status compare, a join that finds its half in the refill buffer or in
+R1, or the request sent back to F1), fill cycles 1 to 4 and the fill sequencer's wait, R1 (buffer
 write, enable sample on the last beat and wake-up of waiting requests), S2 (mirror hit and the squash of
 every tracked address) and S3 (acknowledge register). The model holds the valid bits, one pseudo-LRU
 bit, the tag, mirror and data arrays, the fetch queue with the response register, the F1 wait register,
@@ -159,6 +160,8 @@ line's block is caught. The model checks these properties:
 - No request waits on a squashed miss-status entry.
 - No request waits for a half that its refill buffer already holds, so every join across arriving beats
   completes.
+- A copy that is due finds its half in the refill buffer. The buffers are modelled apart from the
+  miss-status entries and keep their contents after the entry frees, until no copy is due.
 - The snoop credits are conserved.
 - No fill cycle runs while a first lookup is due. The oldest request not yet looked up is either absent
   or one that F2 sent back, and the requests behind it wait for it in any case.
@@ -206,9 +209,9 @@ Writing the models required these decisions. The specification states each of th
    after its second beat is stored when it is squashed or has sampled the enable low.
 4. A squashed miss-status entry is still sent on the miss channel and takes both beats, and it is freed
    without a fill in the cycle after its second beat is stored.
-5. R1 writes its block into the requests that waited at the start of the cycle. A request in F2 in the
-   same cycle that joins that entry for the same half takes the R1 block as if the buffer already held
-   it.
+5. R1 writes its block into the requests that waited at the start of the cycle. A request in F2 that
+   joins an entry whose wanted half is in the buffer, or in R1 in the same cycle, copies the block from
+   the buffer in the next cycle. A snoop in that cycle squashes it after the copy.
 6. fetch_req_ready is low while the fill sequencer waits and during the four fill cycles. A request can
    still be taken in the cycle after the second beat is stored.
 7. The cache enable is sampled once, in the cycle that stores a miss's second beat. With the sample at 0
@@ -297,15 +300,15 @@ running other jobs.
      - Result
    * - protocol
      - 3,708,460
-     - 124 s
+     - 104 s
      - no error
    * - pipeline, three lines without the disable
-     - 764,881
-     - 37 s
+     - 929,503
+     - 35 s
      - no error
    * - pipeline, two lines with one disable
-     - 1,946,097
-     - 70 s
+     - 6,710,373
+     - 217 s
      - no error
 
 ``bash model/run.sh --bad`` takes about six minutes, about half of it for translating and compiling the

@@ -119,9 +119,10 @@ Every unit is one SystemVerilog module in its own file under rtl/.
      - wrapper for the ASAP7 integrated clock gate
 
 The parity and squash counters run on clk beside their events, and l1i_csr reads them over an ordinary timed
-path. FQ_DEPTH is 8. The trial synthesis gave 38,359 placed cells at 8 and 45,695 at 12 (runs trial-3 and
-trial-5), so 12 comes nearest the planned 48,000. The bench passes at depths 6, 8, 10, 11 and 12. The depth stays at 8
-until the F2 join path meets timing at 12, as the run record of trial-4 explains.
+path. FQ_DEPTH is 12. The trial synthesis gave 38,359 placed cells at 8 and 45,695 at 12 (runs trial-3 and
+trial-5), so 12 comes nearest the planned 48,000. At 12 the F2 join path failed placed timing (run record of
+trial-4), and it was removed by copying a joined block one cycle after F2 (see Fetch pipeline). The bench passes
+at depths 6, 8, 10 and 12.
 
 Each wide register bank has its own clock gate, placed in its unit beside the bank. There is one for each
 fetch-queue entry, each refill-buffer half, each snoop-queue entry, the response register and the R0 data
@@ -147,7 +148,7 @@ cycle 0, and it takes a fetch-queue entry at once.
    * - F2
      - 2
      - macro outputs, tag compare and parity check on four ways, valid bits, way select of 256 data and 32
-       predecode bits, and a compare of the line with both miss-status entries and both refill buffers
+       predecode bits, and a compare of the line with both miss-status entries
    * - F3
      - 3
      - the response register drives fetch_rsp_*
@@ -170,7 +171,8 @@ Misses and fills) and during a core reset.
 What happens to a lookup that misses in F2 depends on what its line matches.
 
 * If the line matches a miss-status entry that is not squashed, the lookup joins it. If the refill buffer
-  already holds the wanted half, or that half is in stage R1 in this cycle, the block is taken at once.
+  already holds the wanted half, or that half is in stage R1 in this cycle, the entry copies the block from the
+  refill buffer in the next cycle (the copy cycle). Otherwise the entry waits for the beat.
 * If the line matches nothing and a miss-status entry is free, the lookup allocates it.
 * If the line matches a squashed miss-status entry, or matches nothing while both entries are busy, the request
   must wait. F1 returns to it, and neither it nor any younger request is looked up until an entry frees (the
@@ -180,6 +182,16 @@ What happens to a lookup that misses in F2 depends on what its line matches.
 
 The latency rule above, and the rule that a fill never delays an accepted request, apply to a request's first
 lookup. A lookup repeated after a wait is not bound by them.
+
+A joined block does not pass through the F2 block select. F2 only marks the entry, and at the end of F2 the
+miss-status entry and the half are registered as the copy source. In the copy cycle the entry takes its block
+from a 4:1 multiplexer on the refill-buffer flip-flops, and when it is at the head of the queue the response
+register takes the same block. This keeps the miss-status compare off the wide path to every fetch-queue entry,
+which missed placed timing at a depth of 12. A request that joins a half already in the buffer, with no older
+request outstanding, therefore leaves in cycle a+4, inside the four-cycle target. The refill buffer keeps its
+line until fill cycle 4, and no lookup runs in fill cycles 1 to 4, so the latest copy falls in fill cycle 1. An
+entry freed without a fill (squashed or disabled) is reused only after a new miss is sent and answered, which
+takes longer than one cycle, so the copy cycle never sees a released or rewritten buffer.
 
 Misses and fills
 ----------------
@@ -199,7 +211,7 @@ ignored.
      - the beat is on the pins and is registered at the end of the cycle
    * - R1
      - the beat is predecoded, stored in its refill buffer and written into every fetch-queue entry that waits
-       for it, and into the entry of a lookup that joins in F2 in this cycle
+       for it; a lookup that joins in F2 in this cycle copies it from the buffer in the next cycle
    * - after R1
      - the critical block can leave on fetch_rsp_* in the next cycle
 
@@ -308,8 +320,12 @@ check them (see Verification).
   that hits the victim way for its previous line does not clear the new line. A fill that finished earlier is
   seen by the mirror lookup.
 * An F2 lookup that matches a miss-status entry which is not squashed, and whose wanted half is in R1 in the
-  same cycle, takes the block from R1. Without this bypass the lookup would join one cycle after the beat was
-  handed out, and would never get its data.
+  same cycle, joins as if the buffer held that half and copies it in the next cycle, once R1 has stored it.
+  Without this the lookup would join one cycle after the beat was handed out, and would never get its data.
+* A snoop squash in the copy cycle wins over the copy, so the entry responds with retry and zero data, also
+  when it is at the head. A flush in the copy cycle drops the entry, and a flush in F2 cancels the copy, so a
+  copy never lands in an entry taken after the flush. A squashed miss-status entry takes no join, so no copy
+  reads its buffer.
 * A miss-status entry that frees wakes every request that waits for it, including one that F2 puts into the
   waiting state in the same cycle. Without this a request parked in the cycle its entry frees would wait for
   ever.

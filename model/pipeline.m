@@ -53,6 +53,7 @@ type
     FETCH_RETRY,
     FETCH_F2,
     FETCH_WAIT,
+    FETCH_COPY,
     FETCH_DONE,
     FETCH_RESPONSE
   };
@@ -73,7 +74,6 @@ type
     squashed: boolean;
     sent: boolean;
     have: array [Half] of boolean;
-    data: array [Half] of Version;
     fill_ok: boolean;
   end;
 
@@ -117,6 +117,7 @@ var
 
   -- miss-status entries, refill buffers, fill sequencer
   miss: array [MissId] of MissEntry;
+  buffer: array [MissId] of array [Half] of Version;
   miss_out: record
     valid: boolean;
     id: MissId;
@@ -329,7 +330,7 @@ begin
   PopExpected();
 end;
 
--- F2: tag compare, miss-status compare, refill buffer and R1 bypass
+-- F2: tag compare, miss-status compare, and a join that finds its half in the refill buffer or in R1
 
 procedure LookupF2(i: FetchIndex; var rewind: boolean; var rewind_any: boolean; var rewind_id: MissId);
 var
@@ -379,10 +380,10 @@ begin
     if !done & miss[m].busy & miss[m].line = l
        & (!miss[m].squashed | BUG_JOIN_SQUASHED_MISS) then
       done := true;
-      if miss[m].have[h] & !BUG_NO_BUFFER_JOIN then
-        FinishFetch(i, miss[m].data[h]);
-      elsif r1.valid & r1.id = m & r1.half = h & !BUG_NO_R1_BYPASS then
-        FinishFetch(i, r1.version);
+      if (miss[m].have[h] & !BUG_NO_BUFFER_JOIN)
+         | (r1.valid & r1.id = m & r1.half = h & !BUG_NO_R1_BYPASS) then
+        fetch_queue[i].state := FETCH_COPY;
+        fetch_queue[i].miss := m;
       else
         fetch_queue[i].state := FETCH_WAIT;
         fetch_queue[i].miss := m;
@@ -514,6 +515,18 @@ begin
     miss_out.valid := false;
   endif;
 
+  -- a join of the last cycle copies its half from the refill buffer, which an R1 beat has written by now
+  for i: FetchIndex do
+    if i < fetch_count & fetch_queue[i].state = FETCH_COPY then
+      m := fetch_queue[i].miss;
+      h := fetch_queue[i].half;
+      if isundefined(buffer[m][h]) then
+        error "copy from a released refill buffer";
+      endif;
+      FinishFetch(i, buffer[m][h]);
+    endif;
+  endfor;
+
   -- F1 takes the oldest request not yet looked up, and waits with it after a rewind
   pointer := OldestToLookUp();
   if BUG_WAKE_BEFORE_PARK then
@@ -579,13 +592,13 @@ begin
     endif;
     if enable | !BUG_ENABLE_UNSAMPLED then
       data[fill.victim][0].line := miss[fill.id].line;
-      data[fill.victim][0].version := miss[fill.id].data[0];
+      data[fill.victim][0].version := buffer[fill.id][0];
     endif;
     fill.cycle := 2;
   elsif fill_cycle = 2 then
     if enable | !BUG_ENABLE_UNSAMPLED then
       data[fill.victim][1].line := miss[fill.id].line;
-      data[fill.victim][1].version := miss[fill.id].data[1];
+      data[fill.victim][1].version := buffer[fill.id][1];
     endif;
     fill.cycle := 3;
   elsif fill_cycle = 3 then
@@ -622,7 +635,7 @@ begin
       error "refill beat for a half already received";
     endif;
     miss[m].have[h] := true;
-    miss[m].data[h] := old_r1.version;
+    buffer[m][h] := old_r1.version;
     if miss[m].have[1 - h] then
       miss[m].fill_ok := enable | BUG_ENABLE_UNSAMPLED;
     endif;
@@ -795,6 +808,14 @@ begin
     endif;
   endfor;
 
+  -- a free entry's buffer keeps its line only for a copy still due
+  for k: MissId do
+    if !miss[k].busy
+       & !exists i: FetchIndex do i < fetch_count & fetch_queue[i].state = FETCH_COPY & fetch_queue[i].miss = k endexists then
+      undefine buffer[k];
+    endif;
+  endfor;
+
   undefine input_fetch;
   undefine input_snoop;
 end;
@@ -809,6 +830,7 @@ begin
   for k: MissId do
     ClearMiss(k);
   endfor;
+  undefine buffer;
   undefine miss_out;
   miss_out.valid := false;
   ClearBeat(r0);
@@ -973,6 +995,12 @@ invariant "no waiter for a half already in the buffer"
   forall i: FetchIndex do
     (i < fetch_count & fetch_queue[i].state = FETCH_WAIT)
       -> !miss[fetch_queue[i].miss].have[fetch_queue[i].half]
+  endforall;
+
+invariant "a due copy finds its half in the refill buffer"
+  forall i: FetchIndex do
+    (i < fetch_count & fetch_queue[i].state = FETCH_COPY)
+      -> !isundefined(buffer[fetch_queue[i].miss][fetch_queue[i].half])
   endforall;
 
 invariant "no fill while a first lookup is due"

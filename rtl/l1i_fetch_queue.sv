@@ -41,12 +41,16 @@ module l1i_fetch_queue #(
   input  logic [IW-1:0]       f2_index,
   input  logic [39:5]         f2_addr,
   input  logic                f2_done,
+  input  logic                f2_join,
   input  logic                f2_wait,
   input  logic                f2_wait_id,
   input  logic                f2_rewind,
   input  logic                f2_rewind_any,
   input  logic                f2_rewind_id,
   input  logic [287:0]        f2_block,
+
+  // joined block, one cycle after F2
+  input  logic [287:0]        copy_block,
 
   // R1 beat
   input  logic                beat_valid,
@@ -67,6 +71,7 @@ module l1i_fetch_queue #(
   logic [FQ_DEPTH-1:0]          entry_looked;
   logic [FQ_DEPTH-1:0]          entry_done;
   logic [FQ_DEPTH-1:0]          entry_squashed;
+  logic [FQ_DEPTH-1:0]          entry_copy;
   logic [FQ_DEPTH-1:0][39:5]    entry_addr;
   logic [FQ_DEPTH-1:0][287:0]   entry_block;
   logic [FQ_DEPTH-1:0]          line_match;
@@ -93,6 +98,8 @@ module l1i_fetch_queue #(
   logic                         head_squash_now;
   logic                         head_data_ready;
   logic                         f2_at_head;
+  logic                         copy_at_head;
+  logic                         copy_ready;
   logic                         pop;
   logic                         response_load;
   logic                         response_clk;
@@ -133,7 +140,8 @@ module l1i_fetch_queue #(
   assign head_squashed = |(head_select & entry_squashed);
   assign head_squash_now = |(head_select & squash_now);
   assign f2_at_head = f2_valid && f2_index == head;
-  assign pop = head_valid && head_looked && (head_done || head_squash_now || (f2_at_head && f2_done));
+  assign copy_at_head = |(head_select & entry_copy);
+  assign pop = head_valid && head_looked && (head_done || head_squash_now || (f2_at_head && f2_done) || copy_at_head);
 
   // entries
   for (genvar e = 0; e < FQ_DEPTH; e++) begin : g_entry
@@ -143,6 +151,7 @@ module l1i_fetch_queue #(
     logic         squashed_q;
     logic         waiting_q;
     logic         wait_id_q;
+    logic         copy_q;
     logic [39:5]  addr_q;
     logic [287:0] block_q;
     logic         block_clk;
@@ -171,13 +180,22 @@ module l1i_fetch_queue #(
         valid_q <= 1'b0;
       end else begin
         squashed_q <= squashed_q || squash_now[e];
-        done_q <= done_q || squash_now[e] || (f2_here && f2_done) || beat_here;
+        done_q <= done_q || squash_now[e] || (f2_here && f2_done) || copy_q || beat_here;
         waiting_q <= (waiting_q && !beat_here) || (f2_here && f2_wait);
         if (f2_rewind && (f2_here || issue_here)) begin
           looked_q <= 1'b0;
         end else if (issue_here) begin
           looked_q <= 1'b1;
         end
+      end
+    end
+
+    // A flush in F2 drops the copy, so it never lands in a reallocated entry.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        copy_q <= 1'b0;
+      end else begin
+        copy_q <= f2_here && f2_join && !fetch_flush;
       end
     end
 
@@ -190,22 +208,29 @@ module l1i_fetch_queue #(
       end
     end
 
-    // block, written by F2 or by a refill beat
+    // block, written by an F2 hit, a join copy or a refill beat
     l1i_clock_gate u_gate (
       .clk         (clk),
-      .enable      (f2_here || beat_here),
+      .enable      (f2_here || copy_q || beat_here),
       .test_enable (scan_en),
       .gated_clk   (block_clk)
     );
 
     always_ff @(posedge block_clk) begin
-      block_q <= f2_here ? f2_block : beat_block;
+      if (f2_here) begin
+        block_q <= f2_block;
+      end else if (copy_q) begin
+        block_q <= copy_block;
+      end else begin
+        block_q <= beat_block;
+      end
     end
 
     assign entry_valid[e] = valid_q;
     assign entry_looked[e] = looked_q;
     assign entry_done[e] = done_q;
     assign entry_squashed[e] = squashed_q;
+    assign entry_copy[e] = copy_q;
     assign entry_addr[e] = addr_q;
     assign entry_block[e] = block_q;
   end
@@ -286,8 +311,11 @@ module l1i_fetch_queue #(
   assign head_block = entry_block[head];
   assign head_addr = entry_addr[head];
   assign head_data_ready = head_done && !head_squashed && !head_squash_now;
-  assign response_load = head_valid && head_looked && (head_done || head_squash_now || f2_at_head);
-  assign response_block = ({288{head_data_ready}} & head_block) | ({288{f2_at_head}} & f2_block);
+  assign copy_ready = copy_at_head && !head_squash_now;
+  assign response_load = head_valid && head_looked && (head_done || head_squash_now || f2_at_head || copy_at_head);
+  assign response_block = ({288{head_data_ready}} & head_block)
+                        | ({288{f2_at_head}} & f2_block)
+                        | ({288{copy_ready}} & copy_block);
 
   l1i_clock_gate u_response_gate (
     .clk         (clk),

@@ -2,8 +2,9 @@
 // address drives the tag, data and predecode macros, unless a fill owns them. In
 // F2 the four tag ways are compared and parity checked, the hit way's block is
 // selected one-hot, and a miss joins or allocates a miss-status entry or is sent
-// back to be looked up again. The selected block goes to the response register
-// or to the request's fetch-queue entry.
+// back to be looked up again. A hit block goes to the response register or to the
+// request's fetch-queue entry in F2. A join whose half is in the refill buffer, or
+// is the R1 beat, is copied from the buffer one cycle later.
 module l1i_lookup #(
   parameter int FQ_DEPTH = 8,
   localparam int IW = $clog2(FQ_DEPTH)
@@ -23,12 +24,14 @@ module l1i_lookup #(
   output logic [IW-1:0]       f2_index,
   output logic [39:5]         f2_addr,
   output logic                f2_done,
+  output logic                f2_join,
   output logic                f2_wait,
   output logic                f2_wait_id,
   output logic                f2_rewind,
   output logic                f2_rewind_any,
   output logic                f2_rewind_id,
   output logic [287:0]        f2_block,
+  output logic [287:0]        copy_block,
 
   // miss-status entries
   output logic                miss_allocate,
@@ -41,7 +44,6 @@ module l1i_lookup #(
   input  logic                beat_valid,
   input  logic                beat_id,
   input  logic                beat_half,
-  input  logic [287:0]        beat_block,
 
   // valid and tree bits
   output logic [6:0]          state_set,
@@ -107,15 +109,14 @@ module l1i_lookup #(
   logic              hit_any;
   logic [1:0]        miss_match;
   logic [1:0]        miss_join;
-  logic [1:0]        buffer_select;
-  logic              beat_select;
+  logic [1:0]        buffer_present;
+  logic              beat_present;
   logic              join_found;
   logic              join_present;
   logic              squashed_match;
   logic              free_any;
   logic [3:0]        way_select;
-  logic [287:0]      buffer_block_0;
-  logic [287:0]      buffer_block_1;
+  logic [1:0]        copy_source;
 
   // F1 ports, or the fill's
   assign fill_busy = |fill_cycle;
@@ -185,19 +186,20 @@ module l1i_lookup #(
   for (genvar m = 0; m < 2; m++) begin : g_miss
     assign miss_match[m] = miss_entry_valid[m] && miss_entry_line[m] == f2_addr[39:6];
     assign miss_join[m] = miss_match[m] && !miss_entry_squashed[m];
-    assign buffer_select[m] = f2_live && !hit_any && miss_join[m] && miss_entry_present[2 * m + (f2_addr[5] ? 1 : 0)];
+    assign buffer_present[m] = miss_join[m] && miss_entry_present[2 * m + (f2_addr[5] ? 1 : 0)];
   end
 
-  // a beat in R1 counts as if the buffer held it
-  assign beat_select = f2_live && !hit_any && beat_valid && miss_join[beat_id] && beat_half == f2_addr[5];
+  // a beat in R1 is in the buffer by the copy cycle
+  assign beat_present = beat_valid && miss_join[beat_id] && beat_half == f2_addr[5];
 
   assign join_found = |miss_join;
-  assign join_present = |buffer_select || beat_select;
+  assign join_present = |buffer_present || beat_present;
   assign squashed_match = |(miss_match & miss_entry_squashed);
   assign free_any = !(&miss_entry_valid);
 
   // outcome
-  assign f2_done = f2_live && (hit_any || join_present);
+  assign f2_done = f2_live && hit_any;
+  assign f2_join = f2_live && !hit_any && join_present;
   assign f2_wait = f2_live && !hit_any && !join_present && (join_found || (!squashed_match && free_any));
   assign f2_wait_id = join_found ? miss_join[1] : miss_entry_valid[0];
   assign miss_allocate = f2_live && !hit_any && !join_found && !squashed_match && free_any;
@@ -206,17 +208,21 @@ module l1i_lookup #(
   assign f2_rewind_any = !squashed_match;
   assign f2_rewind_id = miss_match[1];
 
-  // one-hot block select
+  // one-hot hit select
   assign way_select = {4{f2_live}} & way_hit;
-  assign buffer_block_0 = f2_addr[5] ? refill_buffer[1] : refill_buffer[0];
-  assign buffer_block_1 = f2_addr[5] ? refill_buffer[3] : refill_buffer[2];
 
   assign f2_block = ({288{way_select[0]}} & way_block[0])
                   | ({288{way_select[1]}} & way_block[1])
                   | ({288{way_select[2]}} & way_block[2])
-                  | ({288{way_select[3]}} & way_block[3])
-                  | ({288{buffer_select[0]}} & buffer_block_0)
-                  | ({288{buffer_select[1]}} & buffer_block_1)
-                  | ({288{beat_select}} & beat_block);
+                  | ({288{way_select[3]}} & way_block[3]);
+
+  // Only one valid miss-status entry can match a line, so miss_join[1] names the
+  // joined entry. The copy select is taken from flops to keep the F2 compare off
+  // the wide copy path.
+  always_ff @(posedge clk) begin
+    copy_source <= {miss_join[1], f2_addr[5]};
+  end
+
+  assign copy_block = refill_buffer[copy_source];
 
 endmodule

@@ -210,7 +210,9 @@ module l1i_miss (
     assign entry_line[m] = line_q;
     assign entry_critical[m] = critical_q;
 
-    // refill buffer halves
+    // Refill buffer halves. A lookup that joins in F2 copies its half in the next cycle,
+    // which may be after the entry frees without a fill. Only a beat of the entry's next
+    // miss rewrites a half, and that comes cycles after a new allocation.
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic         half_clk;
       logic [287:0] half_block;

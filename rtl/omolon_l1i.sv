@@ -3,7 +3,7 @@
 // through two miss-status entries and filled in four cycles, and snoops look up
 // a mirror of the tags and squash every in-flight entry on their line.
 module omolon_l1i #(
-  parameter int FQ_DEPTH = 8
+  parameter int FQ_DEPTH = 12
 ) (
   // clocks and resets
   input  logic         clk,
@@ -94,12 +94,14 @@ module omolon_l1i #(
   logic [$clog2(FQ_DEPTH)-1:0] f2_index;
   logic [39:5]          f2_addr;
   logic                 f2_done;
+  logic                 f2_join;
   logic                 f2_wait;
   logic                 f2_wait_id;
   logic                 f2_rewind;
   logic                 f2_rewind_any;
   logic                 f2_rewind_id;
   logic [287:0]         f2_block;
+  logic [287:0]         copy_block;
 
   // miss-status entries and refill beats
   logic                 miss_allocate;
@@ -205,12 +207,14 @@ module omolon_l1i #(
     .f2_index            (f2_index),
     .f2_addr             (f2_addr),
     .f2_done             (f2_done),
+    .f2_join             (f2_join),
     .f2_wait             (f2_wait),
     .f2_wait_id          (f2_wait_id),
     .f2_rewind           (f2_rewind),
     .f2_rewind_any       (f2_rewind_any),
     .f2_rewind_id        (f2_rewind_id),
     .f2_block            (f2_block),
+    .copy_block          (copy_block),
     .beat_valid          (beat_valid),
     .beat_id             (beat_id),
     .beat_half           (beat_half),
@@ -235,12 +239,14 @@ module omolon_l1i #(
     .f2_index             (f2_index),
     .f2_addr              (f2_addr),
     .f2_done              (f2_done),
+    .f2_join              (f2_join),
     .f2_wait              (f2_wait),
     .f2_wait_id           (f2_wait_id),
     .f2_rewind            (f2_rewind),
     .f2_rewind_any        (f2_rewind_any),
     .f2_rewind_id         (f2_rewind_id),
     .f2_block             (f2_block),
+    .copy_block           (copy_block),
     .miss_allocate        (miss_allocate),
     .miss_allocate_id     (miss_allocate_id),
     .miss_entry_valid     (miss_entry_valid),
@@ -251,7 +257,6 @@ module omolon_l1i #(
     .beat_valid           (beat_valid),
     .beat_id              (beat_id),
     .beat_half            (beat_half),
-    .beat_block           (beat_block),
     .state_set            (fetch_state_set),
     .state_valid          (fetch_state_valid),
     .state_clear          (fetch_state_clear),

@@ -279,6 +279,9 @@ package l1i_reference;
     miss_record_t misses [line_t][$];
     longint last_presented [line_t];
     longint last_second_beat;
+    longint ready_low_from = -1;
+    longint ready_low_first [$];
+    longint ready_low_end [$];
     bit previous_miss_valid = 0;
     bit previous_miss_ready = 0;
     logic [39:5] previous_miss_addr;
@@ -298,6 +301,7 @@ package l1i_reference;
     int responses = 0;
     int retries = 0;
     int hits_measured = 0;
+    int joins_measured = 0;
     int max_hit_latency;
     int acks_measured = 0;
     int max_ack_latency;
@@ -503,6 +507,35 @@ package l1i_reference;
       end
     endfunction
 
+    // Stretches of fetch_req_ready low; a fill lowers it from after its second beat to its last cycle
+    function void ready_sampled(bit ready);
+      if (!ready && ready_low_from < 0) ready_low_from = now;
+      if (ready && ready_low_from >= 0) begin
+        ready_low_first.push_back(ready_low_from);
+        ready_low_end.push_back(now);
+        ready_low_from = -1;
+      end
+    endfunction
+
+    // The line counts as filled once a stretch of ready low that began after its second beat has ended by
+    // the given cycle. A stretch followed by another after one cycle high may be an earlier fill, with this
+    // line's fill waiting behind it, and a stretch that began before the beat may or may not hold the fill.
+    // In those cases the line may still be in its refill buffer, where a lookup joins its miss.
+    function bit line_in_buffer(line_t line, longint taken);
+      longint beat;
+      longint next_first;
+      if (!misses.exists(line) || misses[line].size() == 0) return 0;
+      beat = misses[line][$].last_beat;
+      next_first = ready_low_from;
+      for (int index = ready_low_end.size() - 1; index >= 0 && ready_low_end[index] > beat; index--) begin
+        if (ready_low_first[index] > beat && ready_low_end[index] <= taken && next_first != ready_low_end[index] + 1) begin
+          return 0;
+        end
+        next_first = ready_low_first[index];
+      end
+      return 1;
+    endfunction
+
     // Open miss, or a beat after the given cycle
     function bit line_busy(line_t line, longint since);
       if (!misses.exists(line)) return 0;
@@ -673,7 +706,14 @@ package l1i_reference;
 
         // A first lookup made while the cache was disabled misses, and with both miss-status entries busy
         // the request waits without a miss and may hit on its second lookup once the cache is enabled
-        if (enable == 1) begin
+        // A join takes its block from the refill buffer one cycle after its lookup
+        if (enable == 1 && line_in_buffer(line, taken) && latency != 3) begin
+          joins_measured++;
+          if (latency != 4) begin
+            fail($sformatf("hit or join on %h taken in cycle %0d with its line perhaps in the refill buffer returned in a+%0d, not a+3 or a+4",
+                           addr, taken, latency));
+          end
+        end else if (enable == 1) begin
           hits_measured++;
           if (latency > max_hit_latency) max_hit_latency = latency;
           if (latency != 3) begin

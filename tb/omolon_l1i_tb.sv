@@ -455,6 +455,7 @@ module omolon_l1i_tb;
       end
 
       // Stretches of fetch_req_ready low, by their first cycle
+      model.ready_sampled(fetch_req_ready);
       if (!fetch_req_ready && ready_low_start < 0) ready_low_start = cycle;
       if (fetch_req_ready && ready_low_start >= 0) begin
         ready_low_length[ready_low_start] = int'(cycle - ready_low_start);
@@ -2185,9 +2186,9 @@ module omolon_l1i_tb;
     drain();
     if (model.hits_measured > 0) $display("FIGURE hit_latency_cycles %0d", model.max_hit_latency);
     if (model.acks_measured > 0) $display("FIGURE snoop_ack_cycles %0d", model.max_ack_latency);
-    $display("test %s: %0d cycles, %0d responses, %0d retries, %0d flushed, %0d snoops, %0d fills, %0d hits timed",
+    $display("test %s: %0d cycles, %0d responses, %0d retries, %0d flushed, %0d snoops, %0d fills, %0d hits and %0d buffer joins timed",
              test_name, cycle, model.responses, model.retries, model.flushed_requests, model.snoops.size(), fills_seen,
-             model.hits_measured);
+             model.hits_measured, model.joins_measured);
     $display("requests taken in the first cycle after rst_n: %0d, AXI accesses in the first cycle after cfg_rst_n: %0d",
              first_cycle_fetches, first_cycle_accesses);
     $display("FIGURE cycles %0d", cycle);
