@@ -5,8 +5,9 @@ The plan of the block was reviewed before any design work by working concrete ca
 recomputing its area, pin, timing and IR budgets. Every finding came with a case that fails without its fix, and
 every fix is part of the specification. Findings R1 to R14 come from the first review, and R15 to R18 from a
 second review of the revised plan. R19 to R21 were found by the Murphi models (models document, section
-Findings), and R22 by the placed trial at a fetch-queue depth of 12. Run names refer to the testbench runs under
-tb/ and to the Murphi models under model/. The results refer to the runs listed under Runs.
+Findings), R22 by the placed trial at a fetch-queue depth of 12, and R23 by the placed trial after its fix. Run
+names refer to the testbench runs under tb/ and to the Murphi models under model/. The results refer to the runs
+listed under Runs.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,21 @@ tb/ and to the Murphi models under model/. The results refer to the runs listed 
        finds its half in the refill buffer); placed trial at 12 entries (FLOW_VARIANT fq12)
      - all 12 runs pass at each depth, 22 bad model variants caught; placed WNS -16.2 ps, TNS -2.1 ns, now on
        the F2 hit path (valid-bit read, way select, block registers); open
+   * - R23
+     - With a fetch queue of 12 entries on the 232.848 x 174.96 um outline, the F2 hit path misses placed timing at
+       the slow corner: F2 address, the 128:1 read of the valid bits (about 390 ps), way hit, buffer tree to the
+       way select and a fetch-queue entry's block register. WNS -90.5 ps, TNS -23,954 ps.
+     - medium
+     - F1 registers the next state of the F1 set's valid row, with the invalidate-all, parity, snoop and fill
+       updates of that cycle applied, and F2 takes its valid bits from that register. The flip-flop read port
+       stays for the snoop and the fill. Nothing changes at the ports, so the ordering rules and the models stand.
+     - every testbench run, through an assertion that the register equals the valid bits of the F2 set whenever
+       F2 is valid; control run (a second fetch in F1 while the first clears a bad tag way); placed trial at 12
+       entries (FLOW_VARIANT fq12v)
+     - all 12 runs pass with the assertion, which fails once the snoop, parity or invalidate-all update is taken
+       out of the registered row; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20; placed
+       setup met in every group, worst slack +41.7 ps (snoop line to response register), tag macro to response
+       register +67.1 ps, so WNS 0 and TNS 0
 
 Runs
 ----

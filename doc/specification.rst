@@ -163,6 +163,9 @@ checking the way's stored bits, and it keeps the exclusive-OR tree off the hit p
 valid way, which clears the way and counts the error, runs beside the hit path on every lookup, whatever the
 enable. Its rules are in the interface document, section Parity.
 
+F2 takes the valid bits of its set from a register that F1 loads with the next state of the F1 set's row, every
+update of that cycle included, so it holds exactly what the valid-bit flip-flops hold and no ordering rule changes.
+
 fetch_req_ready is a register. Its next value is computed from the queue count plus this cycle's accept and
 ignores a response that leaves in the same cycle, to keep the path short. When the queue is nearly full it can
 therefore drop one cycle early, while one entry is still free. It is also low while a fill waits or runs (see

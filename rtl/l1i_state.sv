@@ -1,7 +1,9 @@
 // Valid and pseudo-LRU bits of the 128 sets, held in flip-flops. The fetch and
 // snoop lookups each read one set, the fill reads its set to choose a victim,
 // and every update of a cycle lands at the same clock edge, an install winning
-// over any clear.
+// over any clear. The fetch row is also read one cycle early for the F1 set, and
+// its next state is registered, so F2 takes it from flops instead of the 128:1
+// read.
 module l1i_state (
   input  logic       clk,
   input  logic       reset_n,
@@ -13,6 +15,8 @@ module l1i_state (
   input  logic [3:0] fetch_clear,
   input  logic       fetch_hit,
   input  logic [1:0] fetch_hit_way,
+  input  logic [6:0] fetch_next_set,
+  output logic [3:0] fetch_valid_q,
 
   // snoop lookup
   input  logic [6:0] snoop_set,
@@ -36,6 +40,9 @@ module l1i_state (
   logic              lru_update;
   logic [6:0]        lru_set;
   logic [1:0]        lru_way;
+  logic [3:0]        next_row;
+  logic [3:0]        next_clear;
+  logic [3:0]        next_install;
 
   // read ports
   assign fetch_valid = valid_bits[fetch_set];
@@ -67,6 +74,21 @@ module l1i_state (
   assign lru_update = fetch_hit | fill_install;
   assign lru_set = fill_install ? fill_set : fetch_set;
   assign lru_way = fill_install ? fill_way : fetch_hit_way;
+
+  // F1 row, with this cycle's updates applied as in g_set
+  assign next_row = valid_bits[fetch_next_set];
+  assign next_clear = ((fetch_next_set == fetch_set) ? fetch_clear : 4'b0000)
+                    | ((fetch_next_set == snoop_set) ? snoop_clear : 4'b0000)
+                    | ((fetch_next_set == fill_set) ? fill_clear_way : 4'b0000);
+  assign next_install = (fetch_next_set == fill_set) ? fill_install_way : 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || invalidate_all) begin
+      fetch_valid_q <= 4'b0000;
+    end else begin
+      fetch_valid_q <= (next_row & ~next_clear) | next_install;
+    end
+  end
 
   for (genvar s = 0; s < 128; s++) begin : g_set
     logic [3:0] valid_row;

@@ -139,6 +139,7 @@ module omolon_l1i #(
   // valid and tree bits
   logic [6:0]           fetch_state_set;
   logic [3:0]           fetch_state_valid;
+  logic [3:0]           fetch_state_valid_q;
   logic [3:0]           fetch_state_clear;
   logic                 fetch_state_hit;
   logic [1:0]           fetch_state_hit_way;
@@ -258,7 +259,7 @@ module omolon_l1i #(
     .beat_id              (beat_id),
     .beat_half            (beat_half),
     .state_set            (fetch_state_set),
-    .state_valid          (fetch_state_valid),
+    .state_valid          (fetch_state_valid_q),
     .state_clear          (fetch_state_clear),
     .state_hit            (fetch_state_hit),
     .state_hit_way        (fetch_state_hit_way),
@@ -387,6 +388,8 @@ module omolon_l1i #(
     .fetch_clear    (fetch_state_clear),
     .fetch_hit      (fetch_state_hit),
     .fetch_hit_way  (fetch_state_hit_way),
+    .fetch_next_set (lookup_addr[12:6]),
+    .fetch_valid_q  (fetch_state_valid_q),
     .snoop_set      (snoop_state_set),
     .snoop_valid    (snoop_state_valid),
     .snoop_clear    (snoop_state_clear),
@@ -396,6 +399,13 @@ module omolon_l1i #(
     .fill_install   (fill_install),
     .fill_way       (fill_way)
   );
+
+  // F2 takes the valid row registered in F1, which must equal the flops' row
+  always_ff @(posedge clk) begin
+    if (core_reset_n && f2_valid) begin
+      assert (fetch_state_valid_q == fetch_state_valid) else $error("F2 valid row %b, set %0d holds %b", fetch_state_valid_q, fetch_state_set, fetch_state_valid);
+    end
+  end
 
   // counter events; the csr registers them
   assign parity_error_fetch = fetch_parity_error;

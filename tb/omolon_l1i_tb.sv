@@ -1170,6 +1170,8 @@ module omolon_l1i_tb;
     line_t b_line;
     line_t c_line;
     line_t d_line;
+    line_t e_line;
+    longint pair_start;
     int expected;
     axi_write(8'h04, 32'h6);
     cycles(8);
@@ -1178,6 +1180,7 @@ module omolon_l1i_tb;
     b_line = make_line(1501, 90);
     c_line = make_line(1502, 90);
     d_line = make_line(1503, 91);
+    e_line = make_line(1504, 94);
 
     // A bad tag parity is found by the next fetch and not by a snoop
     axi_write(8'h10, 32'h1);
@@ -1211,6 +1214,18 @@ module omolon_l1i_tb;
     expected++;
     expect_counter(8'h08, expected);
     serial_fetch(block_of(a_line, 0));
+
+    // A second fetch of the line, in F1 while the first clears the bad way, counts nothing
+    resynchronize();
+    axi_write(8'h10, 32'h1);
+    serial_fetch(block_of(e_line, 0));
+    pair_start = cycle;
+    fetch(block_of(e_line, 1));
+    fetch(block_of(e_line, 0));
+    drain();
+    model.parity_event(pair_start, cycle, 1);
+    expected++;
+    expect_counter(8'h08, expected);
 
     // Two bad ways in different mirror rows count once
     resynchronize();
