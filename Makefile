@@ -1,13 +1,14 @@
 # Omolon-L1I build entry points
 SHELL := /bin/bash
-FQ_DEPTH ?= 8
+FQ_DEPTH ?= 12
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci bench model signoff clean
 
-all: place
+all: final
 
 include flow.mk
+-include handoff.mk
 
 # RTL and bench
 bench:
@@ -21,10 +22,9 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off; the flow stops at placement for now, so the checks that need the
-# routed layout fail and stand in signoff/pending.
-signoff: place
-	signoff run signoff/omolon_l1i.toml -j $(SIGNOFF_JOBS)
+# Whole sign-off: the flow to GDS, the signoff command and the project's own checks
+signoff: final
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -7,12 +7,12 @@
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_GOAL    := $(.DEFAULT_GOAL)
 FLOW_VARIANT ?= base
-FQ_DEPTH     ?= 8
+FQ_DEPTH     ?= 12
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/omolon_l1i/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
-FLOW_CORES   := 4
+FLOW_CORES   ?= 8
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command
 # line. DFFHQx4 has no scan twin, so flops must map to DFFHQN.
@@ -32,6 +32,10 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/set_rc.t
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl macro_halos.tcl place_pins.tcl pin_order.txt \
   pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl)
+GLOBAL_ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/global_route_pre.tcl)
+ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/detail_route_pre.tcl)
+FINAL_INPUTS = $(wildcard $(FLOW_ROOT)/flow/eco.tcl)
 
 # Hash of a list of files (their names within the checkout and their
 # content) and of the settings, chained to the stage before
@@ -42,11 +46,19 @@ SYNTH_HASH        := $(call flow_hash,$(SYNTH_INPUTS),$(FLOW_HOME))
 FLOORPLAN_HASH    := $(call flow_hash,$(FLOORPLAN_INPUTS),$(SYNTH_HASH))
 GLOBAL_PLACE_HASH := $(call flow_hash,$(GLOBAL_PLACE_INPUTS),$(FLOORPLAN_HASH))
 PLACE_HASH        := $(call flow_hash,,$(GLOBAL_PLACE_HASH))
+CTS_HASH          := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
+GLOBAL_ROUTE_HASH := $(call flow_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
+ROUTE_HASH        := $(call flow_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
+FINAL_HASH        := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
 
 SYNTH_STAMP        := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP    := $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
 GLOBAL_PLACE_STAMP := $(FLOW_STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 PLACE_STAMP        := $(FLOW_STAMPS)/place-$(PLACE_HASH)
+CTS_STAMP          := $(FLOW_STAMPS)/cts-$(CTS_HASH)
+GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
+ROUTE_STAMP        := $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+FINAL_STAMP        := $(FLOW_STAMPS)/final-$(FINAL_HASH)
 
 # A stamp whose database is gone counts for nothing.
 flow_drop_stamp = $(if $(wildcard $(FLOW_RESULTS)/$(2)),,$(shell rm -f $(FLOW_STAMPS)/$(1)-*))
@@ -54,13 +66,21 @@ $(call flow_drop_stamp,synth,1_synth.odb)
 $(call flow_drop_stamp,floorplan,2_floorplan.odb)
 $(call flow_drop_stamp,global_place,3_3_place_gp.odb)
 $(call flow_drop_stamp,place,3_place.odb)
+$(call flow_drop_stamp,cts,4_cts.odb)
+$(call flow_drop_stamp,global_route,5_1_grt.odb)
+$(call flow_drop_stamp,route,5_route.odb)
+$(call flow_drop_stamp,final,6_final.gds)
 
-.PHONY: synth floorplan global-place place ci-place check-floorplan power-sources place-report layout-image ir-estimate
+.PHONY: synth floorplan global-place place cts global-route route final ci-place check-floorplan power-sources place-report layout-image ir-estimate clock-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+global-route: $(GLOBAL_ROUTE_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	rm -f $(FLOW_STAMPS)/synth-*
@@ -80,6 +100,26 @@ $(GLOBAL_PLACE_STAMP): | $(FLOORPLAN_STAMP)
 $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	rm -f $(FLOW_STAMPS)/place-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_STAMPS)/cts-*
+	$(ORFS) do-cts
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(FLOW_STAMPS)/global_route-*
+	$(ORFS) do-5_1_grt
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/final-*
+	$(ORFS) do-finish do-gds
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # CI: through global placement, then the flow's own checks on that database
@@ -104,6 +144,11 @@ $(FLOW_ROOT)/signoff/omolon_l1i.power.toml: $(FLOORPLAN_STAMP) $(FLOW_ROOT)/flow
 # Slow-corner setup after placement, worst path by group
 place-report: $(PLACE_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
+
+# Clock insertion delay and skew against the clock plan
+CLOCK_STAGE ?= $(if $(wildcard $(FINAL_STAMP)),6_final,4_cts)
+clock-report:
+	CLOCK_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
 # Picture of the placed layout
 layout-image: $(PLACE_STAMP)

@@ -14,7 +14,7 @@ export VERILOG_FILES = $(OMOLON_TOP) \
   $(filter-out $(OMOLON_ROOT)/rtl/omolon_l1i.sv,$(sort $(wildcard $(OMOLON_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 
-FQ_DEPTH ?= 8
+FQ_DEPTH ?= 12
 export VERILOG_TOP_PARAMS = FQ_DEPTH $(FQ_DEPTH)
 
 # The flow reads its own copy of the functional constraints, in which scan_en
@@ -44,11 +44,11 @@ export SYNTH_ARGS     = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# Die about 4:3 with the long edge north, sized for 54% utilization. The core
-# margin of 2.16 um is 8 rows and 40 sites, so that macro and row grids stay
-# on the M4 and M5 tracks.
-DIE_WIDTH   ?= 226
-DIE_HEIGHT  ?= 170
+# Die about 4:3 with the long edge north, sized by scripts/outline.tcl for 54%
+# utilization of the placed twelve-entry netlist. The core margin of 2.16 um is
+# 8 rows and 40 sites, so that macro and row grids stay on the M4 and M5 tracks.
+DIE_WIDTH   ?= 232.848
+DIE_HEIGHT  ?= 174.96
 CORE_MARGIN  = 2.16
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
@@ -74,10 +74,28 @@ export POST_FLOORPLAN_TCL = $(shell test -s $(OMOLON_SCAN_REPLACE) && echo $(OMO
 export POST_GLOBAL_PLACE_TCL = $(OMOLON_FLOW)/post_global_place.tcl
 
 export PLACE_DENSITY     = 0.60
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
+
+# Clock tree
+# Repair after the tree runs in the post-tree hook, once the SDC has been read
+# again with propagated clocks; the flow has dropped SDC_FILE by then.
+export PRE_CTS_TCL  = $(OMOLON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(OMOLON_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export OMOLON_FLOW_SDC := $(SDC_FILE)
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(OMOLON_FLOW)/global_route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(wildcard $(OMOLON_FLOW)/detail_route_pre.tcl)
+
+# Static IR drop is judged at sign-off with the bump feed points, so the flow's
+# own drop analysis in the final report is skipped.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # Reports
 export SKIP_REPORT_METRICS = 1

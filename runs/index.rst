@@ -63,6 +63,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - 6,667
+   * - trial-6
+     - 557b7c2
+     - detailed placement, FQ_DEPTH 12, 231 x 174 um, join copied a cycle later
+     - -16.2
+     - -2,100
+     - -
+     - -
+     - -
+     - -
    * - scan-1
      - 9f4c8c6
      - scan shift simulation on trial-3's netlist, passed
@@ -89,5 +98,6 @@ Records
 
    trial-1
    trial-4
+   trial-6
    scan-1
    ir-1

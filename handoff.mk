@@ -1,0 +1,57 @@
+# Hand-off views, outline sizing and the IR map, on top of flow.mk
+
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_CORNERS = slow fast
+HANDOFF_VIEWS = omolon_l1i.gds omolon_l1i.v omolon_l1i.lef omolon_l1i.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),omolon_l1i_$(corner).lib) func.sdc shift.sdc pin_order.txt
+
+# Like the flow's stages, the views are redone when their scripts, constraints
+# or the routed block change, not when a new checkout touches their dates.
+HANDOFF_INPUTS = $(addprefix $(FLOW_ROOT)/,flow/handoff_views.tcl flow/handoff_timing_model.tcl \
+  constraints/func.sdc constraints/shift.sdc flow/pin_order.txt)
+HANDOFF_HASH := $(call flow_hash,$(HANDOFF_INPUTS),$(FINAL_HASH) $(HANDOFF_ODB) $(HANDOFF_GDS))
+HANDOFF_STAMP := $(HANDOFF_DIR)/.stamp-$(HANDOFF_HASH)
+
+.PHONY: handoff outline ir-map
+
+handoff: $(HANDOFF_STAMP)
+
+$(HANDOFF_STAMP): $(FINAL_STAMP)
+	rm -rf $(HANDOFF_DIR)/.stamp-* $(HANDOFF_DIR)/work $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p $(HANDOFF_DIR)/work
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/omolon_l1i.gds
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/flow/pin_order.txt $(HANDOFF_DIR)/
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/omolon_l1i.spef HANDOFF_WORK=$(HANDOFF_DIR)/work \
+	    HANDOFF_LIB=$(HANDOFF_DIR)/omolon_l1i_$$corner.lib \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner \
+	    || exit 1; \
+	done
+	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	touch $@
+
+# Die outline for 54% utilization, from the latest placed database of the variant
+OUTLINE_PLACED = $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)
+OUTLINE_ODB ?= $(if $(OUTLINE_PLACED),$(shell ls -t $(OUTLINE_PLACED) | head -1),$(FLOW_RESULTS)/3_place.odb)
+OUTLINE_MARGIN ?= $(shell awk '$$1 == "CORE_MARGIN" { print $$3 }' $(FLOW_CONFIG))
+outline:
+	OUTLINE_ODB=$(OUTLINE_ODB) OUTLINE_MARGIN=$(OUTLINE_MARGIN) \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_CORES) $(FLOW_ROOT)/scripts/outline.tcl
+
+# Heat map of sign-off's static IR drop, one picture a supply net, beside the views
+# The supply is the typical corner's 0.7 V, at which sign-off judges the drop
+# unless its power settings name another corner.
+IR_RUN ?= $(FLOW_ROOT)/build/signoff/omolon_l1i/ir
+IR_DEF ?= $(FLOW_RESULTS)/6_final.def
+IR_SUPPLY_VOLTS ?= 0.7
+ir-map:
+	python3 $(FLOW_ROOT)/scripts/ir_map.py --def $(IR_DEF) --volts $(IR_SUPPLY_VOLTS) \
+	  --out $(HANDOFF_DIR)/ir $(IR_RUN)/VDD.voltage.csv $(IR_RUN)/VSS.voltage.csv

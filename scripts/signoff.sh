@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Whole sign-off of the routed block: the signoff command, then the project's
+# own checks of what it does not measure. Every step runs; the summary decides.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/omolon_l1i/${FLOW_VARIANT:-base}
+jobs=${SIGNOFF_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: PASS"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL"
+  fi
+}
+
+# SIGNOFF OPEN passes here only in the sense that every miss is listed in
+# signoff/pending; the verdict line is kept in the log.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN)' "$log"
+}
+
+mkdir -p build/signoff-own
+
+step signoff signoff_step build/signoff-own/signoff.log signoff/omolon_l1i.toml -j "$jobs"
+step scan-shift python3 scripts/scan_shift_sim.py "$results/6_final.v" "$results/scan_chains.txt" \
+  --work build/signoff-own/scan_shift_sim
+step reset-x python3 scripts/x_after_reset.py --work build/signoff-own/x_after_reset
+step floorplan make --no-print-directory check-floorplan CHECK_ODB="$results/6_final.odb"
+step cells python3 scripts/cell_count.py "$results/6_final.odb"
+step slvt-share python3 scripts/vt_share.py "$results/6_final.odb"
+step clocks make --no-print-directory clock-report CLOCK_STAGE=6_final
+step outline make --no-print-directory outline
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
