@@ -87,7 +87,8 @@ pins are placed again. The order file is delivered with the layout.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the signed-off database into build/handoff/.
+``make handoff`` builds every view from the final routed database into build/handoff/, and ``make ir-map`` adds
+the IR map from the last sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +101,16 @@ Hand-off views
    * - LEF
      - the abstract with pins and obstructions on every layer
    * - Liberty
-     - the block's timing model at the sign-off corners
+     - the block's timing model, one file for the slow and one for the fast corner, each written in a session
+       with only that corner loaded, in functional mode, from the SDC without its driving cell
    * - netlist
-     - the final Verilog netlist with scan chains
+     - the final Verilog netlist with scan chains, without filler, decap and tap cells, which the GDS holds
    * - SPEF
      - the extracted parasitics of the routed block
    * - SDC
-     - the block's constraints for the func and shift modes
+     - the block's constraints for the func and shift modes, in ps and fF. They take the port delays' reference
+       from ``at_mean_arrival`` of the sign-off installation's sdc.tcl, which must be at hand where they are
+       read; with ``::clock_tree_built`` set to 1 they use propagated clocks
    * - pin order
      - flow/pin_order.txt as placed
    * - IR map

@@ -379,6 +379,23 @@ synchronizers. The trees are balanced to each other at the registers. The clock 
 early branch, about 80 ps ahead of the registers. This helps the F2 read path and the macros' 50 ps input hold,
 and costs every path into a macro. Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
 
+The tree is built by the flow's tree builder and finished by our own script (flow/cts_post.tcl), with clock
+wires estimated on M5. The macro clock pins are taken off the clock net before the tree is built, so that the
+builder balances only registers and clock gates. After it, the script
+
+* moves the registers of each clock net that arrive more than 12 ps before the 98th percentile of all clk
+  registers behind a delay buffer of their own, in rounds, because the builder balances its branches by their
+  means but leaves up to 125 ps between the leaves inside a branch;
+* delays cfg_clk at its port until its registers arrive with those of clk;
+* hangs the 14 macros on a branch of their own from the clk port: one buffer per group of facing macros (each
+  way's pair, the tag and predecode macros, the mirror pair), delay buffers ahead of the early groups, and delay
+  buffers ahead of the branch root until the macros lead the registers by the delay buffer count nearest 80 ps;
+* buffers the scan inputs, whose nets hold repair would not otherwise touch.
+
+The SDC is then read again with propagated clocks, so that the port delays count from the mean register
+arrival, and setup and hold are repaired at both corners. scripts/clock_report.tcl measures insertion delay,
+skew and the macro lead on any database after the tree.
+
 Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its
 pin and buffered to the control state. The raw pin also feeds the next state of the handshake registers of its
 ports (fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack for rst_n, the AXI ready and
@@ -401,10 +418,12 @@ flop.
 Floorplan
 ---------
 
-The die is a rectangle of about 4:3 with the long edge north. The first trial outline was 220 by 165 um, and
-the placed trial at eight fetch-queue entries uses 226 by 170 um, at 53.5%. It is a trial only, and it will be
-fixed at RTL freeze by measurement, so that cells and macros fill 54% of the core
-as counted by the project's own utilization script. The derivation is in Main sizes and margins.
+The die is a rectangle of about 4:3 with the long edge north. The first trial outline was 220 by 165 um, from
+the estimate in Main sizes and margins. It was fixed at RTL freeze by measurement: scripts/outline.tcl, run on
+the placed database of the frozen RTL with twelve fetch-queue entries (run fq12v), gives a die of 232.848 by
+174.960 um (40,739 um²) and a core of 228.528 by 170.640 um. Standard cells and taps (6,983 um²) and the macros
+(14,085 um²) fill 54.0% of that core. The core keeps a margin of 2.16 um, so its edges stay on the 0.432 um
+site grid and the 2.16 um row grid that the macro placement uses.
 
 The macros are placed from the data flow. Read data runs from the data row at the south edge up to the fetch
 pins at the north edge, and refill data runs the other way.
@@ -617,6 +636,13 @@ and runs the whole command and the project's own scripts. These scripts cover wh
 * The SLVT share.
 
 The block is flat, so the flat timing script across a hierarchy has nothing to compare at this level.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit d2ef5ff, with FQ_DEPTH 12. From then on an RTL change needs a reason from a report,
+a review finding or a failing test, and it joins the review table in the design review document with the run
+that calls for it. The outline in Floorplan was measured on this netlist.
 
 Main sizes and margins
 ----------------------

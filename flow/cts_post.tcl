@@ -106,15 +106,16 @@ foreach clock_name {clk cfg_clk} {
 # inside a branch still spread over 100 ps, because sink clusters at the die's
 # edges hang on long wires. In rounds, the registers of each clock net that
 # arrive early are moved behind a delay buffer of their own, until they reach
-# the 90th percentile of all clk registers. Only register pins move, so the
-# branches below a net are left as they are.
+# the 98th percentile of all clk registers. Only register pins move, so the
+# branches below a net are left as they are. With the 90th percentile, 60 ps
+# of skew was left, and hold repair put 7,364 buffers on the scan paths.
 proc leaf_target { } {
   set arrivals {}
   foreach pin [register_clock_pins clk] {
     lappend arrivals [pin_late_arrival $pin]
   }
   set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr { int(0.9 * [llength $arrivals]) }]]
+  return [lindex $arrivals [expr { int(0.98 * [llength $arrivals]) }]]
 }
 set target [leaf_target]
 

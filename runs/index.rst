@@ -72,6 +72,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - -
+   * - cts-1
+     - 586d3a5
+     - clock tree and repair, FQ_DEPTH 8 (dev8) and 12 (base)
+     - +7.2
+     - 0
+     - +0.2
+     - -
+     - -
+     - -
    * - scan-1
      - 9f4c8c6
      - scan shift simulation on trial-3's netlist, passed
@@ -99,5 +108,6 @@ Records
    trial-1
    trial-4
    trial-6
+   cts-1
    scan-1
    ir-1

@@ -7,6 +7,16 @@ synth = "build/flow/results/asap7/omolon_l1i/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
 gds = "build/flow/results/asap7/omolon_l1i/base/6_final.gds"
 
+# Macro power for the virus load: the specification's figure (4, 2.5 and 1.5 mW
+# at 850 MHz) less the 2.43 mW that each macro's Liberty view already gives on
+# any run (clock-pin internal power and leakage, read with report_power on the
+# placed database). The 128 x 64 macros get the smallest positive value, since
+# Liberty alone gives more than the specification, so they count high.
+[power]
+macro_mw.fakeram_256x128 = 1.57
+macro_mw.fakeram_256x64 = 0.07
+macro_mw.fakeram7_128x64 = 0.01
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
