@@ -253,9 +253,13 @@ Pseudo-LRU
 ----------
 
 Each set has three bits. Bit 0 points at the pair to replace (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 at
-the way within pair 0 to 1 and bit 2 at the way within pair 2 to 3. A hit or a fill of way w makes every bit on
-its path point away from w. Every lookup that hits updates them, even when its request is squashed in the same
-cycle, and a fill updates them in its fourth cycle when it installs its line. The bits reset to zero.
+the way to replace within ways 0 and 1 (0 for way 0), and bit 2 at the way within ways 2 and 3 (0 for way 2).
+When all four ways are valid, the victim is the way that bit 0 and then bit 1 or bit 2 point at. A hit or a fill
+of way w sets bit 0 and the bit of w's pair to point away from w, and leaves the bit of the other pair as it
+was. Every lookup that hits updates them, even when its request is squashed in the same cycle, and a fill updates
+them in its fourth cycle when it installs its line. The bits reset to zero, and invalidate-all, snoops and parity
+errors leave them unchanged. For example, four fills of an empty set leave all three bits at zero, so way 0 is
+the next victim, and a hit on way 0 then moves the victim to way 2.
 
 Snoops
 ------

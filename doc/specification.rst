@@ -600,8 +600,8 @@ ordering duty in every run. There are twelve runs.
        whose beats are arriving
    * - control
      - register accesses, enable changes before and during each fill cycle, invalidate-all taking effect once,
-       counters and clears against the model, and injected tag and mirror parity errors with their invalidation
-       and count
+       counters and clears against the model, injected tag and mirror parity errors with their invalidation
+       and count, and a pseudo-LRU sweep of every set that checks each victim
    * - squash
      - snoops squashing fetches, misses and each of the four fill cycles, followed by a fetch of the victim
        line, a re-fetch right after a squashed miss, a squash every cycle against the counter, and snoop lookups

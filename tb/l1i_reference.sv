@@ -83,7 +83,10 @@ package l1i_reference;
     return bits;
   endfunction
 
-  // Tags, valid bits and pseudo-LRU of the cache, exact while requests are issued one at a time
+  // Tags, valid bits and pseudo-LRU of the cache, exact while requests are issued one at a time. The bench
+  // updates it only for traffic whose outcome the ports decide. A fill that a snoop or an invalidate-all may
+  // squash, or that samples an enable being changed, leaves its victim open, so such traffic is sent unchecked
+  // and followed by an invalidate-all before the model is used again.
 
   class cache_model;
     bit valid [128][4];
@@ -96,12 +99,14 @@ package l1i_reference;
     bit inject_mirror;
     bit parity_enable;
     bit cache_enable;
+    bit fault_tree;
     int parity_events = 0;
 
     function new();
       reset();
       parity_enable = 1;
       cache_enable = 1;
+      fault_tree = 0;
     endfunction
 
     function void reset();
@@ -130,21 +135,31 @@ package l1i_reference;
       end
     endfunction
 
+    // Hit or install: bit 0 and the bit of the way's pair point away from it
     function void touch(int set, int way);
       plru[set][0] = way < 2;
       if (way < 2) begin
         plru[set][1] = way == 0;
       end else begin
-        plru[set][2] = way == 2;
+        plru[set][2] = (way == 2) ^ fault_tree;
       end
     endfunction
 
+    // First invalid way, else bit 0 picks the pair and bit 1 or 2 the way
     function int victim(int set);
       for (int way = 0; way < 4; way++) begin
         if (!valid[set][way]) return way;
       end
       if (!plru[set][0]) return plru[set][1] ? 1 : 0;
       return plru[set][2] ? 3 : 2;
+    endfunction
+
+    // The line that the next fill of the set evicts, if its victim way is valid
+    function bit evicted_line(int set, output line_t line);
+      int way;
+      way = victim(set);
+      line = {tag[set][way], 7'(set)};
+      return valid[set][way];
     endfunction
 
     function int find(line_t line);
@@ -183,7 +198,8 @@ package l1i_reference;
       int set;
       int way;
       set = int'(line[6:0]);
-      // A disabled fill may or may not touch its victim, which only shows in a full set
+      // A disabled fill may or may not touch its victim, which only shows in a full set. The ports cannot tell
+      // which, so the set stays unchecked until an invalidate-all.
       if (!cache_enable) begin
         if (valid[set][0] && valid[set][1] && valid[set][2] && valid[set][3]) uncertain[set] = 1;
         return;

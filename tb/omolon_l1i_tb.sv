@@ -102,7 +102,7 @@ module omolon_l1i_tb;
 
   scoreboard model;
   longint cycle = 0;
-  longint cycle_limit = 60000;
+  longint cycle_limit = 100000;
   string test_name;
   int seed = 0;
   bit trace = 0;
@@ -889,50 +889,122 @@ module omolon_l1i_tb;
     if (model.acks_measured < 10) fail($sformatf("only %0d uncontended snoops measured", model.acks_measured));
   endtask
 
-  // Replacement in every set. Each set has one request at a time, and its next request waits until the
-  // fill of the last one is surely over, so the exact model holds per set while requests stream.
-  task automatic replacement_sweep(int rounds);
-    line_t previous [128];
-    bit previous_hit [128];
-    longint previous_start [128];
-    int previous_index [128];
-    int base;
-    int issued;
+  // Streams of requests, one per set at a time. A set's next request waits until the fill of its last one is
+  // surely over, so the exact model holds per set while the sets stream. Every request is checked against the
+  // model's hit or miss, so a line evicted from another way than the model's victim shows up as a miss of a
+  // line that the model holds, or as a hit on the line that it evicted.
+  line_t stream_line [128];
+  bit stream_hit [128];
+  int stream_way [128];
+  longint stream_start [128];
+  int stream_index [128];
+  int stream_base;
+  int stream_issued;
+
+  task automatic stream_begin();
     resynchronize();
-    l2_latency_min = 1;
-    l2_latency_max = 16;
     l2_ready_percent = 80;
-    base = model.responses;
-    issued = 0;
-    for (int set = 0; set < 128; set++) previous_index[set] = -1;
-    for (int round = 0; round <= rounds; round++) begin
-      for (int set = 0; set < 128; set++) begin
-        line_t line;
-        if (previous_index[set] >= 0) begin
-          int count;
-          while (model.responses - base <= previous_index[set] || model.line_busy(previous[set], cycle - 30)) begin
-            @(negedge clk);
-          end
-          count = model.misses_since(previous[set], previous_start[set]);
-          if (previous_hit[set] && count != 0) fail($sformatf("line %h missed, expected a hit", previous[set]));
-          if (!previous_hit[set] && count != 1) begin
-            fail($sformatf("line %h sent %0d misses, expected one", previous[set], count));
-          end
-          if (!previous_hit[set]) model.cache.fill(previous[set]);
-        end
-        if (round == rounds) continue;
-        line = make_line(3000 + random_below(5 + round % 2), set);
-        previous[set] = line;
-        previous_hit[set] = model.cache.lookup(line);
-        previous_start[set] = cycle;
-        previous_index[set] = issued;
-        issued++;
-        fetch(block_of(line, chance(50)));
-        if (front_end_queue.size() > 6) @(negedge clk);
-      end
+    stream_base = model.responses;
+    stream_issued = 0;
+    for (int set = 0; set < 128; set++) stream_index[set] = -1;
+  endtask
+
+  task automatic stream_settle(int set);
+    int count;
+    if (stream_index[set] < 0) return;
+    while (model.responses - stream_base <= stream_index[set] || model.line_busy(stream_line[set], cycle - 30)) begin
+      @(negedge clk);
     end
+    count = model.misses_since(stream_line[set], stream_start[set]);
+    if (stream_hit[set] && count != 0) begin
+      fail($sformatf("line %h missed, expected a hit in way %0d", stream_line[set], stream_way[set]));
+    end
+    if (!stream_hit[set] && count != 1) begin
+      fail($sformatf("line %h sent %0d misses, expected one with way %0d as the victim", stream_line[set], count,
+                     stream_way[set]));
+    end
+    if (!stream_hit[set]) model.cache.fill(stream_line[set]);
+    stream_index[set] = -1;
+  endtask
+
+  task automatic stream_fetch(line_t line);
+    int set;
+    set = int'(line[6:0]);
+    stream_settle(set);
+    stream_line[set] = line;
+    stream_hit[set] = model.cache.lookup(line);
+    stream_way[set] = stream_hit[set] ? model.cache.find(line) : model.cache.victim(set);
+    stream_start[set] = cycle;
+    stream_index[set] = stream_issued;
+    stream_issued++;
+    fetch(block_of(line, chance(50)));
+    if (front_end_queue.size() > 6) @(negedge clk);
+  endtask
+
+  task automatic stream_end();
+    for (int set = 0; set < 128; set++) stream_settle(set);
     drain();
     l2_ready_percent = 100;
+  endtask
+
+  // Replacement in every set, random lines
+  task automatic replacement_sweep(int rounds);
+    l2_latency_min = 1;
+    l2_latency_max = 16;
+    stream_begin();
+    for (int round = 0; round < rounds; round++) begin
+      for (int set = 0; set < 128; set++) stream_fetch(make_line(3000 + random_below(5 + round % 2), set));
+    end
+    stream_end();
+  endtask
+
+  // Pseudo-LRU in every direction, in every set. Each round hits the four lines of a full set in one of eight
+  // orders, then fetches a new line, the line that it evicted and a second new line. The orders end once on
+  // each way with each order of the other pair, so hits write every bit both ways and a victim choice reads
+  // it, and the fetches after each install read what the install wrote.
+  task automatic tree_sweep();
+    int orders [8][4] = '{'{0, 1, 2, 3}, '{1, 0, 3, 2}, '{2, 3, 0, 1}, '{3, 2, 1, 0},
+                          '{0, 3, 1, 2}, '{2, 1, 3, 0}, '{1, 2, 0, 3}, '{3, 0, 2, 1}};
+    line_t evicted [128];
+    longint start;
+    int first;
+    start = cycle;
+    first = model.responses;
+    l2_latency_min = 1;
+    l2_latency_max = 4;
+    l2_gap_min = 1;
+    l2_gap_max = 2;
+    stream_begin();
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) stream_fetch(make_line(4000 + way, set));
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int set = 0; set < 128; set++) begin
+          stream_settle(set);
+          stream_fetch(line_in_way(set, orders[(round + set) % 8][step]));
+        end
+      end
+      for (int set = 0; set < 128; set++) begin
+        stream_settle(set);
+        if (!model.cache.evicted_line(set, evicted[set])) fail($sformatf("set %0d not full before its fill", set));
+        stream_fetch(make_line(4100 + 2 * round, set));
+      end
+      for (int set = 0; set < 128; set++) stream_fetch(evicted[set]);
+      for (int set = 0; set < 128; set++) stream_fetch(make_line(4101 + 2 * round, set));
+    end
+
+    // The four lines that the model holds in each set
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        stream_settle(set);
+        stream_fetch(line_in_way(set, way));
+      end
+    end
+    stream_end();
+    default_l2();
+    $display("pseudo-LRU sweep: %0d fetches in %0d cycles", model.responses - first, cycle - start);
   endtask
 
   // Core reset in mid-traffic
@@ -1161,6 +1233,8 @@ module omolon_l1i_tb;
       l2_gap_min = 1;
       l2_gap_max = 6;
     end
+
+    tree_sweep();
     resynchronize();
     test_parity();
   endtask
@@ -2177,6 +2251,8 @@ module omolon_l1i_tb;
     fault_refill = $test$plusargs("fault_refill");
     // An L2 that serves a line from before the last snoop it sent, to see its own check fail
     fault_l2_stale = $test$plusargs("fault_l2_stale");
+    // A model whose tree bit of ways 2 and 3 points at the way used, to see the replacement checks fail
+    model.cache.fault_tree = $test$plusargs("fault_tree");
     random_state = mix64(64'(seed) + 64'h77);
     foreach (test_name[index]) random_state = mix64(random_state ^ 64'(test_name[index]));
     cycle = 0;
