@@ -150,9 +150,11 @@ CLOCK_STAGE ?= $(if $(wildcard $(FINAL_STAMP)),6_final,4_cts)
 clock-report:
 	CLOCK_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
-# Picture of the placed layout
-layout-image: $(PLACE_STAMP)
-	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_VARIANT)_place.png \
+# Picture of the layout, of the final database once it exists
+IMAGE_STAGE ?= $(if $(wildcard $(FINAL_STAMP)),6_final,3_place)
+layout-image: $(if $(filter 3_place,$(IMAGE_STAGE)),$(PLACE_STAMP))
+	QT_QPA_PLATFORM=offscreen FLOW_ODB=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb \
+	  FLOW_IMAGE=$(FLOW_WORK)/$(FLOW_VARIANT)_$(IMAGE_STAGE).png \
 	  FLOW_IMAGE_RESOLUTION=$(or $(IMAGE_RESOLUTION),0.1) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
 

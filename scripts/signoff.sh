@@ -36,7 +36,8 @@ signoff_step() {
 
 mkdir -p build/signoff-own
 
-step signoff signoff_step build/signoff-own/signoff.log signoff/omolon_l1i.toml -j "$jobs"
+step signoff signoff_step build/signoff-own/signoff.log signoff/omolon_l1i.toml -j "$jobs" \
+  -D variant="${FLOW_VARIANT:-base}" ${SIGNOFF_ARGS:-}
 step scan-shift python3 scripts/scan_shift_sim.py "$results/6_final.v" "$results/scan_chains.txt" \
   --work build/signoff-own/scan_shift_sim
 step reset-x python3 scripts/x_after_reset.py --work build/signoff-own/x_after_reset

@@ -2,10 +2,14 @@ include = ["signoff/omolon_l1i.limits.toml", "signoff/omolon_l1i.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+# The flow variant whose results are judged; make signoff passes its own.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/omolon_l1i/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
-gds = "build/flow/results/asap7/omolon_l1i/base/6_final.gds"
+synth = "build/flow/results/asap7/omolon_l1i/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/omolon_l1i/$variant/6_final.odb"
+gds = "build/flow/results/asap7/omolon_l1i/$variant/6_final.gds"
 
 # Macro power for the virus load: the specification's figure (4, 2.5 and 1.5 mW
 # at 850 MHz) less the 2.43 mW that each macro's Liberty view already gives on
