@@ -218,7 +218,8 @@ listed under Runs.
 Runs
 ----
 
-Every run was made on commit 1fa1204.
+The signoff row was run on commit 2c2e0b6, with the frozen RTL of d2ef5ff, and the model rows on the models
+of commit 557b7c2, which have not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -230,16 +231,17 @@ Every run was made on commit 1fa1204.
    * - signoff run
      - ``signoff run`` with lock, design, bench, coverage and mutants
      - All 12 testbench runs pass (workload, latency, core_reset, cfg_reset, flush, control, squash, joins,
-       predecode, random with seeds 1 and 2, and models). Coverage is 100% of lines (370) and branches (184).
-       28 of 30 mutants over all modules and 20 of 20 in control logic are killed. fetch_blocks_per_kcycle is
+       predecode, random with seeds 1 and 2, and models). Coverage is 100% of lines (387) and branches (188).
+       29 of 30 mutants over all modules and 20 of 20 in control logic are killed. fetch_blocks_per_kcycle is
        1000, snoop_lookups_per_kcycle 1000, hit_latency_cycles 3 and snoop_ack_cycles 3.
    * - model run
      - ``bash model/run.sh``
-     - The protocol model checks 3,708,460 states in 124 s and the pipeline model, in two parts, 764,881 and
-       1,946,097 states in 37 s and 70 s, with no error (after the models followed the design as built).
+     - The protocol model checks 3,708,460 states in 104 s and the pipeline model, in two parts, 929,503 and
+       6,710,373 states in 35 s and 217 s, with no error (run with the join copy of R22, on a loaded machine).
    * - bad-variant run
      - ``bash model/run.sh --bad``
-     - Each of the 22 bad variants is caught with its expected message.
+     - Each of the 22 bad variants is caught with its expected message; the longest takes 129 s.
 
-R11, R12 and R14 rest on the placed trial (runs trial-3 and ir-1). R13 waits for the first signoff power run,
-which needs the routed layout.
+R11, R12 and R14 rest on the placed trials (runs trial-3, trial-6 and ir-1). R13's macro powers are set in the
+sign-off configuration from Liberty's 2.43 mW a macro, read with report_power on the placed database; the power
+check itself needs the routed layout.

@@ -88,3 +88,22 @@ Hold repair still inserts about 1.6 buffers a flop. On base, 8,946 of the 10,074
 the next SI with almost no delay, and 10 ps of hold uncertainty and 10 ps of margin need more. The kit's delay
 cells (HB1xp67 to HB4xp67) would do the same with fewer cells, but the platform's *xp* rule keeps them out of
 repair; freeing them is the next step for area and power.
+
+At global routing
+-----------------
+
+``make clock-report CLOCK_STAGE=5_1_grt`` measured the base tree again with global-route parasitics, after the
+global-route stage's own repair::
+
+   group                    pins    min_ps   mean_ps    max_ps   skew_ps
+   clk registers            7660     485.3     505.3     534.5      49.2
+   cfg_clk registers          47     501.7     505.4     510.8       9.1
+   clk macros                 14     367.1     389.2     405.5      38.4
+   FAIL macro lead: 116.1 ps, outside 60 to 100 ps
+   PASS cfg_clk balance: 0.1 ps from clk
+
+The register tree is 17 ps slower, and the macro branch 28 ps faster, than the placement estimate with clock wires
+on M5 said, so the macro lead that was tuned to 74 ps at the tree reads 116 ps at global routing. Paths into the
+macros lose that much of their cycle; the global-route repair still closed setup (WNS +2.6 ps). The lead should be
+tuned again with global-route parasitics, by removing delay buffers ahead of the macro branch's root before
+detailed routing.

@@ -73,11 +73,38 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
    * - cts-1
-     - 586d3a5
+     - c0a585c
      - clock tree and repair, FQ_DEPTH 8 (dev8) and 12 (base)
      - +7.2
      - 0
      - +0.2
+     - -
+     - -
+     - -
+   * - route-1
+     - c0a585c
+     - global routing; detailed routing not finished
+     - +2.6
+     - 0
+     - met
+     - 0
+     - 23,115 after the first pass
+     - -
+   * - ir-2
+     - c0a585c
+     - IR estimate after global routing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - scan-2
+     - c0a585c
+     - scan shift simulation after global routing, passed
+     - -
+     - -
+     - -
      - -
      - -
      - -
@@ -109,5 +136,8 @@ Records
    trial-4
    trial-6
    cts-1
+   route-1
+   ir-2
+   scan-2
    scan-1
    ir-1
