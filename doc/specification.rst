@@ -469,7 +469,8 @@ the testbench's workload run, in which every macro is accessed on every cycle wi
 lookup runs on every cycle.
 
 The macro powers below are the specification's figures at 850 MHz, and every power figure in this section is
-an estimate. Each fakeram's Liberty view gives about 2.4 mW at 850 MHz whether or not it is accessed, mostly in its clock pin.
+an estimate. Each fakeram's Liberty view gives 2.43 mW at 850 MHz whether or not it is accessed, 2.30 mW of it in its clock
+pin and 0.13 mW leakage, as report_power reads it on the placed database.
 power.macro_mw for each macro is the specification's figure less what Liberty gives that macro on the workload
 run, or the smallest positive value (0.001 mW) where Liberty already gives more. The 128x64 macros therefore count
 high (Omolon-L1I design review, finding R13).
@@ -486,12 +487,12 @@ high (Omolon-L1I design review, finding R13).
    * - fakeram_256x128
      - 8
      - 4.0 mW
-     - about 1.6 mW
+     - 1.57 mW
      - 4.0 mW
    * - fakeram_256x64
      - 2
      - 2.5 mW
-     - about 0.1 mW
+     - 0.07 mW
      - 2.5 mW
    * - fakeram7_128x64
      - 4

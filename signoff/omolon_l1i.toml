@@ -19,7 +19,7 @@ gds = "build/flow/results/asap7/omolon_l1i/$variant/6_final.gds"
 [power]
 macro_mw.fakeram_256x128 = 1.57
 macro_mw.fakeram_256x64 = 0.07
-macro_mw.fakeram7_128x64 = 0.01
+macro_mw.fakeram7_128x64 = 0.001
 
 [[mode]]
 name = "func"
