@@ -454,9 +454,11 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Power grid and IR drop
 ----------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps between the signal tracks, and interleaved VDD and VSS
-straps of the widest legal width on M8 and M9 over the whole die. Macros are joined by M5 straps across their M4
-supply pins.
+The grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, M7 straps between the signal
+tracks, and interleaved VDD and VSS straps of the widest legal width on M8 and M9 over the whole die. Macros are
+joined by M5 straps across their M4 supply pins. The core straps stop 0.27 um short of a macro's top and bottom
+edges, so that they still reach the rails of the rows next to it, whose rows end 1.08 um from the macro. The
+rails are only 18 nm wide, so the M5 pitch keeps every cell within 1.35 um of a strap.
 
 The block is fed only from the package's bump array, which has a 50 um pitch and is centred on the die. A bump
 is VDD where the sum of its column and row indices is even and VSS where it is odd. Each bump has a 20 um pad,

@@ -10,7 +10,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 # Rails and lower straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The followpin rails are 18 nm wide, so the M5 pitch sets how far a cell's
+# current runs along them: 2.7 um puts every cell within 1.35 um of a strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps
@@ -66,8 +68,11 @@ foreach inst [find_macros] {
     lappend macro_masters $master
   }
 }
+# Above and below a macro the core straps stop only 0.27 um short, so that they
+# still reach the rails of the row next to the macro's row halo (1.08 um); with
+# a halo of 1.08 here those rails were fed only from their far ends.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.27 1.08 0.27}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

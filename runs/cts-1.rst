@@ -107,3 +107,11 @@ on M5 said, so the macro lead that was tuned to 74 ps at the tree reads 116 ps a
 macros lose that much of their cycle; the global-route repair still closed setup (WNS +2.6 ps). The lead should be
 tuned again with global-route parasitics, by removing delay buffers ahead of the macro branch's root before
 detailed routing.
+
+Delay cells for hold
+--------------------
+
+The pdn2 variant (ir-3) also tried the kit's delay cells for hold: flow/cts_post.tcl ran ``unset_dont_use`` on
+HB1xp67 to HB4xp67 just before repair. Repair still chose only BUFx2_ASAP7_75t_R, 10,350 of them, so the change
+did nothing and was not kept. Its tree came out at 32.4 ps of clk skew and an 80.9 ps macro lead, setup +6.7 ps
+and hold +9.6 ps after repair, in 40 minutes.

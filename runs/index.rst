@@ -99,6 +99,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - -
+   * - ir-3
+     - c3c2122
+     - IR estimate of the old and new grid on the placed netlist (variant pdn2 placed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - scan-2
      - c0a585c
      - scan shift simulation after global routing, passed
@@ -138,6 +147,7 @@ Records
    cts-1
    route-1
    ir-2
+   ir-3
    scan-2
    scan-1
    ir-1

@@ -34,7 +34,7 @@ north edge, and the AXI4-Lite, control and test pins on the west edge.
 | hold | closed at SS and FF | met with the flow's 10 ps margin at both corners after global routing (flow figure), with 10,478 hold buffers | `cts-1`, `route-1` |
 | clock tree | macros about 80 ps early, clk and cfg_clk balanced | at the tree: macros 74.3 ps ahead, clk skew 38.6 ps, cfg_clk 7.2 ps behind clk; with global-route parasitics: 116.1 ps (outside 60 to 100 ps), 49.2 ps and 0.1 ps | `cts-1`, scripts/clock_report.tcl |
 | full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops; shift simulation passes after hold repair | `scan-2`, scripts/scan_shift_sim.py |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | estimate after global routing at an activity-0.5 guess: 3.2% VDD, 5.9% VSS (4.0% and 7.3% at 1.25 times), over the limit | `ir-2` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | estimates at an activity-0.5 guess: 3.2% VDD, 5.9% VSS after global routing with the first grid (4.0% and 7.3% at 1.25 times); 2.6% and 2.8% on the placed netlist with the present grid (3.3% and 3.5% at 1.25 times), over the limit | `ir-2`, `ir-3` |
 | sign-off | SIGNOFF PASS | not run: detailed routing has not finished; every check that needs the routed layout stands in signoff/pending | - |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates.
@@ -52,8 +52,11 @@ Open:
 * Detailed routing (run `route-1`) did not finish: 23,115 violations after its first pass, mostly end-of-line
   and spacing on M2, and each pass takes about 40 minutes at eight threads. The final netlist, GDS, hand-off views
   and the whole sign-off run wait on it; every such check stands in signoff/pending.
-* Static IR drop: the estimate after global routing is over the limit on both nets, and VSS has a 40 mV strip
-  under the tag and predecode macros that points at the grid over that band (`ir-2`).
+* Static IR drop: the estimates are over the limit on both nets. A 40 mV VSS strip under the tag and predecode
+  macros came from core straps that stopped short of the rails next to the macros (`ir-2`); the grid now reaches
+  them and has twice the M5 straps, which brought the placed estimate from 3.1% VDD and 4.1% VSS to 2.6% and 2.8%
+  (`ir-3`). The routed database behind route-1 still has the first grid, so the next full run starts at the
+  floorplan.
 * The macro branch leads the registers by 116 ps with global-route parasitics, against about 80 ps planned; it was
   tuned on the placement estimate (`cts-1`).
 * Hold repair added about 1.6 buffers a flop, nearly all on scan paths. The kit's delay cells, which the
