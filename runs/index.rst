@@ -83,12 +83,12 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
    * - route-1
      - c0a585c
-     - global routing; detailed routing not finished
+     - global routing; detailed routing stopped in its fourth pass
      - +2.6
      - 0
      - met
      - 0
-     - 23,115 after the first pass
+     - 2,837 after the third pass
      - -
    * - ir-2
      - c0a585c

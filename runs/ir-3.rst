@@ -34,5 +34,8 @@ The strip is gone. The worst VSS points are now the clock gates of the refill bu
 which drives 288 flops before the tree is built, as ir-1 found for VDD. Both nets are still above 2.4% at this
 guess, which toggles every net at half the clock rate; the sign-off figure with the workload's own activity is
 still to come. The placed pdn2 database passes the floorplan script (54.0%, all targets) and the early sign-off
-run. Its clock tree and global routing were not finished in this session, so the grid's effect on timing and
-detailed routing is not yet measured.
+run. The same variant then ran the clock tree (32.4 ps of clk skew, macro lead 80.9 ps, setup +6.7 ps and hold
++9.6 ps after repair) and global routing, with no overflow and M5 at 16.5% of its capacity (14.6% before).
+Setup repair at global routing ended at +1.7 ps; hold repair there had 1,095 endpoints to fix, the worst at
+-38.6 ps on write-data pins of the data macros, and was still running when it was stopped to close the
+session. Detailed routing with the new grid has not run.

@@ -29,7 +29,7 @@ Detailed routing
 ----------------
 
 Detailed routing started with no overflow and setup met at global routing. Its first pass took 42.6 minutes at
-eight threads and 25 GB and left 23,115 violations, two thirds of them on M2::
+eight threads and 25 GB (27 GB at its peak in later passes) and left 23,115 violations, two thirds of them on M2::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    EOL                  0   1528      0    279      0    135      0      6      0      4      0      0
@@ -38,7 +38,15 @@ eight threads and 25 GB and left 23,115 violations, two thirds of them on M2::
    Short                0   2252     75    510     21    227     18     79      4     30      1      4
    eolKeepOut           0   8595      0    938      0    597      0     33      0     12      0      0
 
-DRT_STATE
+The second pass took 45.9 minutes and left 3,585 violations, the third 48.2 minutes and 2,837. The fourth pass
+had reached 1,535 violations at 60% when the run was stopped to close the session, so detailed routing did not
+finish, and no 5_route.odb, final netlist or GDS was written. The router's passes, at eight threads::
+
+   pass   minutes   violations after it
+   0      42.6      23,115
+   1      45.9      3,585
+   2      48.2      2,837
+   3      stopped   1,535 at 60%
 
 An earlier attempt on the eight-entry database (dev8, 45 minutes for the first pass and 16,323 violations) was
 stopped in its second pass, since the two routers together had taken 45 of the 47 GB of memory.

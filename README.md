@@ -50,7 +50,7 @@ The outline at 54% is measured on the frozen netlist.
 Open:
 
 * Detailed routing (run `route-1`) did not finish: 23,115 violations after its first pass, mostly end-of-line
-  and spacing on M2, and each pass takes about 40 minutes at eight threads. The final netlist, GDS, hand-off views
+  and spacing on M2, then 3,585 and 2,837, and each pass takes about 45 minutes at eight threads and 25 GB. The final netlist, GDS, hand-off views
   and the whole sign-off run wait on it; every such check stands in signoff/pending.
 * Static IR drop: the estimates are over the limit on both nets. A 40 mV VSS strip under the tag and predecode
   macros came from core straps that stopped short of the rails next to the macros (`ir-2`); the grid now reaches
