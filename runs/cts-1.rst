@@ -86,8 +86,8 @@ What is left
 Hold repair still inserts about 1.6 buffers a flop. On base, 8,946 of the 10,074 hold buffers feed a scan input
 (5,436 directly and 3,510 in chains in front of one), so the skew is not the main cause: a scan flop's QN drives
 the next SI with almost no delay, and 10 ps of hold uncertainty and 10 ps of margin need more. The kit's delay
-cells (HB1xp67 to HB4xp67) would do the same with fewer cells, but the platform's *xp* rule keeps them out of
-repair; freeing them is the next step for area and power.
+cells (HB1xp67 to HB4xp67) could do the same with fewer cells, but the platform's *xp* rule keeps them out of
+repair; the attempt to free them is below.
 
 At global routing
 -----------------

@@ -7,8 +7,8 @@ credited snoop channel and a mirror of its tags: a snoop invalidates the line an
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
-is not signed off: it is placed, its clock tree is built and it is globally routed, but detailed routing has not finished (run
-`route-1`), so there is no GDS yet and the whole sign-off has not run.
+is not signed off: it is placed, its clock tree is built and it is globally routed, but detailed routing has not
+finished (run `route-1`), so there is no GDS yet and the whole sign-off has not run.
 
 ![Base variant after the clock tree and global routing, 232.848 x 174.960 um](doc/images/global_routed.png)
 
@@ -50,8 +50,9 @@ The outline at 54% is measured on the frozen netlist.
 Open:
 
 * Detailed routing (run `route-1`) did not finish: 23,115 violations after its first pass, mostly end-of-line
-  and spacing on M2, then 3,585 and 2,837, and each pass takes about 45 minutes at eight threads and 25 GB. The final netlist, GDS, hand-off views
-  and the whole sign-off run wait on it; every such check stands in signoff/pending.
+  and spacing on M2, then 3,585 and 2,837, and each pass takes about 45 minutes at eight threads and 25 GB. The
+  final netlist, GDS, hand-off views and the whole sign-off run wait on it; every such check stands in
+  signoff/pending.
 * Static IR drop: the estimates are over the limit on both nets. A 40 mV VSS strip under the tag and predecode
   macros came from core straps that stopped short of the rails next to the macros (`ir-2`); the grid now reaches
   them and has twice the M5 straps, which brought the placed estimate from 3.1% VDD and 4.1% VSS to 2.6% and 2.8%
@@ -59,8 +60,8 @@ Open:
   floorplan.
 * The macro branch leads the registers by 116 ps with global-route parasitics, against about 80 ps planned; it was
   tuned on the placement estimate (`cts-1`).
-* Hold repair added about 1.6 buffers a flop, nearly all on scan paths. The kit's delay cells, which the
-  platform's settings bar, would do it with fewer cells.
+* Hold repair added about 1.6 buffers a flop, nearly all on scan paths. Freeing the kit's delay cells before
+  repair did not change its choice of buffer (`cts-1`), so the scan paths' hold is still to be reworked.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low.
