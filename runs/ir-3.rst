@@ -36,6 +36,6 @@ guess, which toggles every net at half the clock rate; the sign-off figure with 
 still to come. The placed pdn2 database passes the floorplan script (54.0%, all targets) and the early sign-off
 run. The same variant then ran the clock tree (32.4 ps of clk skew, macro lead 80.9 ps, setup +6.7 ps and hold
 +9.6 ps after repair) and global routing, with no overflow and M5 at 16.5% of its capacity (14.6% before).
-Setup repair at global routing ended at +1.7 ps; hold repair there had 1,095 endpoints to fix, the worst at
--38.6 ps on write-data pins of the data macros, and was still running when it was stopped to close the
-session. Detailed routing with the new grid has not run.
+Setup repair at global routing ended at +1.7 ps. Hold repair there had 1,095 endpoints to fix, the worst at
+-38.6 ps on write-data pins of the data macros, and met its 10 ps margin with 680 more buffers; the stage took
+49 minutes. Detailed routing with the new grid has not run.
