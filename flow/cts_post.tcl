@@ -306,9 +306,6 @@ detailed_placement
 source $::env(OMOLON_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-# The kit's delay cells are offered to hold repair, which the platform's *xp*
-# rule keeps out otherwise. On this block repair still picks BUFx2 for them.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
