@@ -35,7 +35,8 @@ GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl)
 GLOBAL_ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/global_route_pre.tcl)
 ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/detail_route_pre.tcl)
-FINAL_INPUTS = $(wildcard $(FLOW_ROOT)/flow/eco.tcl)
+ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
+FINAL_INPUTS =
 
 # Hash of a list of files (their names within the checkout and their
 # content) and of the settings, chained to the stage before
@@ -49,7 +50,8 @@ PLACE_HASH        := $(call flow_hash,,$(GLOBAL_PLACE_HASH))
 CTS_HASH          := $(call flow_hash,$(CTS_INPUTS),$(PLACE_HASH))
 GLOBAL_ROUTE_HASH := $(call flow_hash,$(GLOBAL_ROUTE_INPUTS),$(CTS_HASH))
 ROUTE_HASH        := $(call flow_hash,$(ROUTE_INPUTS),$(GLOBAL_ROUTE_HASH))
-FINAL_HASH        := $(call flow_hash,$(FINAL_INPUTS),$(ROUTE_HASH))
+ECO_HASH          := $(call flow_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+FINAL_HASH        := $(call flow_hash,$(FINAL_INPUTS),$(ECO_HASH))
 
 SYNTH_STAMP        := $(FLOW_STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP    := $(FLOW_STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -58,6 +60,7 @@ PLACE_STAMP        := $(FLOW_STAMPS)/place-$(PLACE_HASH)
 CTS_STAMP          := $(FLOW_STAMPS)/cts-$(CTS_HASH)
 GLOBAL_ROUTE_STAMP := $(FLOW_STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 ROUTE_STAMP        := $(FLOW_STAMPS)/route-$(ROUTE_HASH)
+ECO_STAMP          := $(FLOW_STAMPS)/eco-$(ECO_HASH)
 FINAL_STAMP        := $(FLOW_STAMPS)/final-$(FINAL_HASH)
 
 # A stamp whose database is gone counts for nothing.
@@ -69,9 +72,10 @@ $(call flow_drop_stamp,place,3_place.odb)
 $(call flow_drop_stamp,cts,4_cts.odb)
 $(call flow_drop_stamp,global_route,5_1_grt.odb)
 $(call flow_drop_stamp,route,5_route.odb)
+$(call flow_drop_stamp,eco,5_4_eco.odb)
 $(call flow_drop_stamp,final,6_final.gds)
 
-.PHONY: synth floorplan global-place place cts global-route route final ci-place check-floorplan power-sources place-report layout-image ir-estimate clock-report
+.PHONY: synth floorplan global-place place cts global-route route eco final ci-place check-floorplan power-sources place-report layout-image ir-estimate clock-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -80,6 +84,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 global-route: $(GLOBAL_ROUTE_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -117,7 +122,15 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-$(FINAL_STAMP): | $(ROUTE_STAMP)
+# Routing ECO on the filled database; final reads 5_route.odb, so the ECO's
+# result takes its place, while a new route stage writes it afresh.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(FLOW_STAMPS)/eco-*
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(FLOW_STAMPS) && touch $@
+
+$(FINAL_STAMP): | $(ECO_STAMP)
 	rm -f $(FLOW_STAMPS)/final-*
 	$(ORFS) do-finish do-gds
 	mkdir -p $(FLOW_STAMPS) && touch $@

@@ -32,6 +32,11 @@ if { $stage eq "6_final" && [file readable $spef] } {
 
 source [file join [file dirname [file normalize [info script]]] .. flow clock_arrivals.tcl]
 set figures [report_clock_arrivals]
+puts "macro clock pin arrivals (ps)"
+foreach pin [lsort -command {apply {{a b} {
+    expr { [pin_late_arrival $a] < [pin_late_arrival $b] ? -1 : 1 } }}} [macro_clock_pins]] {
+  puts [format "  %-36s %7.1f" [get_full_name $pin] [pin_late_arrival $pin]]
+}
 report_clock_skew -setup
 
 # Plan

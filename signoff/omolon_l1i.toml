@@ -1,5 +1,7 @@
 include = ["signoff/omolon_l1i.limits.toml", "signoff/omolon_l1i.power.toml"]
 design = "design.json"
+# The flat block has 64,000 cells after repair, so the tools get three times their usual time.
+patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
 # The flow variant whose results are judged; make signoff passes its own.
