@@ -113,5 +113,6 @@ Delay cells for hold
 
 The pdn2 variant (ir-3) also tried the kit's delay cells for hold: flow/cts_post.tcl ran ``unset_dont_use`` on
 HB1xp67 to HB4xp67 just before repair. Repair still chose only BUFx2_ASAP7_75t_R, 10,350 of them, so the change
-did nothing and was not kept. Its tree came out at 32.4 ps of clk skew and an 80.9 ps macro lead, setup +6.7 ps
+did nothing and was not kept. As cts-2 found later, that line had not freed the cells at all; written with
+their full names it does, and repair then uses them. Its tree came out at 32.4 ps of clk skew and an 80.9 ps macro lead, setup +6.7 ps
 and hold +9.6 ps after repair, in 40 minutes.

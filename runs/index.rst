@@ -72,6 +72,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
      - -
+   * - route-2
+     - 6a4736f
+     - detailed routing, fill, GDS and the first whole sign-off (base, new grid)
+     - -34.1
+     - -970
+     - -56.7
+     - 0
+     - 1 (short, M3)
+     - -
+   * - cts-2
+     - 074e739
+     - clock tree with macro-feed repeaters and delay cells for hold, global routing (variant clk2)
+     - +3.1
+     - 0
+     - met
+     - 0
+     - -
+     - -
    * - cts-1
      - c0a585c
      - clock tree and repair, FQ_DEPTH 8 (dev8) and 12 (base)
@@ -144,6 +162,8 @@ Records
    trial-1
    trial-4
    trial-6
+   route-2
+   cts-2
    cts-1
    route-1
    ir-2

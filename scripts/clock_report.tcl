@@ -17,8 +17,8 @@ load_design $stage.odb $stage.sdc
 # Parasitics
 set spef $::env(RESULTS_DIR)/6_final.spef
 if { $stage eq "6_final" && [file readable $spef] } {
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
   }
   puts "parasitics: extracted ($spef)"
 } elseif { [string match 5_* $stage] } {

@@ -54,3 +54,9 @@ reason = "scan flops replace the flops after the floorplan and are stitched afte
 what = "unread_input"
 names = ["axi_wdata", "axi_wstrb"]
 reason = "every register field sits in bits [2:0] and byte 0 alone is written, so axi_wdata[31:3] and axi_wstrb[3:1] are reserved and unread"
+
+# The register slave answers OKAY (00) or SLVERR (10) only.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always low, as the interface specification's AXI4-Lite port table states"

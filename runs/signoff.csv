@@ -1,0 +1,19 @@
+name,figure,value
+omolon_l1i,bench_cycles,3765
+omolon_l1i,bench_fetch_blocks_per_kcycle,1000
+omolon_l1i,bench_hit_latency_cycles,3
+omolon_l1i,bench_snoop_ack_cycles,3
+omolon_l1i,bench_snoop_lookups_per_kcycle,1000
+omolon_l1i,bench_workload_end_ns,3787
+omolon_l1i,bench_workload_start_ns,1435
+omolon_l1i,cell_area_um2,8263.7
+omolon_l1i,core_area_um2,38996
+omolon_l1i,die_area_um2,40739.1
+omolon_l1i,excepted_endpoints,0
+omolon_l1i,exceptions,2
+omolon_l1i,hold_slack_ns,-0.056744
+omolon_l1i,period_ns,1.176
+omolon_l1i,setup_slack_ns,-0.034095
+omolon_l1i,synth_cells,50877
+omolon_l1i,timed_endpoints,34808
+omolon_l1i,wire_length_um,568069

@@ -7,35 +7,39 @@ credited snoop channel and a mirror of its tags: a snoop invalidates the line an
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
-is not signed off: it is placed, its clock tree is built and it is globally routed, but detailed routing has not
-finished (run `route-1`), so there is no GDS yet and the whole sign-off has not run.
+is routed and streamed to GDS (run `route-2`), and the whole sign-off has run on it once: it is not signed off.
+Setup misses by 34 ps on the squash paths, a few scan-input and slew limits are broken, one short was left by the
+router, and static IR drop could not yet be judged (below).
 
-![Base variant after the clock tree and global routing, 232.848 x 174.960 um](doc/images/global_routed.png)
+![Base variant routed and filled, 232.848 x 174.960 um](doc/images/routed.png)
 
-The picture is the base variant after the clock tree and global routing (runs `cts-1` and `route-1`), with the
-power grid hidden: the eight data macros stand in facing pairs along the south edge, the tag and predecode macros
-above their middle, the mirror macros in the north-east corner, the fetch, refill, miss and snoop pins along the
-north edge, and the AXI4-Lite, control and test pins on the west edge.
+The picture is the base variant after detailed routing and fill (run `route-2`), with the power grid hidden: the
+eight data macros stand in facing pairs along the south edge, the tag and predecode macros above their middle,
+the mirror macros in the north-east corner, the fetch, refill, miss and snoop pins along the north edge, and the
+AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
+Sign-off figures are from the first whole run, `route-2` on commit 6a4736f (runs/signoff.csv is its record).
+
 | target | specification | measured | run |
 |---|---|---|---|
-| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, commit 2c2e0b6 |
+| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-2` |
 | snoop throughput | 1 lookup a cycle outside fill writes | 1000 lookups per kcycle | same |
 | hit latency | at most 4 cycles | 3 cycles (a join to a refill buffer: 4) | same, latency run and every run |
 | snoop acknowledge | at most 5 cycles | 3 cycles | same |
 | same-cycle squash | every matching entry, hit or miss | RTL assertion, never fired in 12 runs | same |
-| function | bench passes, coverage 90%, mutants | 12 runs pass; 100% lines and branches; 29 of 30 and 20 of 20 mutants | same |
-| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 63,859 after the clock tree, hold repair and global routing | `base`, scripts/cell_count.py |
-| utilization | 54% at freeze | 54.0% placed, 232.848 x 174.960 um | `fq12v` and `base`, scripts/outline.tcl, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% of cells | 16.0% placed, 12.6% after global routing | `base`, scripts/vt_share.py |
-| setup, slow corner | closed in both modes, with OCV | +2.6 ps WNS after global routing, propagated clocks, global-route parasitics (flow figure, not sign-off) | `route-1` |
-| hold | closed at SS and FF | met with the flow's 10 ps margin at both corners after global routing (flow figure), with 10,478 hold buffers | `cts-1`, `route-1` |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | at the tree: macros 74.3 ps ahead, clk skew 38.6 ps, cfg_clk 7.2 ps behind clk; with global-route parasitics: 116.1 ps (outside 60 to 100 ps), 49.2 ps and 0.1 ps | `cts-1`, scripts/clock_report.tcl |
-| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops; shift simulation passes after hold repair | `scan-2`, scripts/scan_shift_sim.py |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | estimates at an activity-0.5 guess: 3.2% VDD, 5.9% VSS after global routing with the first grid (4.0% and 7.3% at 1.25 times); 2.6% and 2.8% on the placed netlist with the present grid (3.3% and 3.5% at 1.25 times), over the limit | `ir-2`, `ir-3` |
-| sign-off | SIGNOFF PASS | not run: detailed routing has not finished; every check that needs the routed layout stands in signoff/pending | - |
+| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% lines and branches; mutants pass (one survivor, below) | `route-2` |
+| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 65,987 in the final layout | `base`, scripts/cell_count.py |
+| utilization | 54% at freeze | 54.0% placed; 57.8% in the final layout | `fq12v`, `base`, `route-2`, scripts/outline.tcl, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 12.2% in the final layout | `route-2`, scripts/vt_share.py |
+| setup, slow corner | closed in both modes, with OCV | -34.1 ps WNS, 73 endpoints, func mode, extracted (sign-off) | `route-2` |
+| hold | closed at SS and FF | -56.7 ps at SS, -43.9 ps at FF, 4 to 6 scan-input endpoints, timed without their parasitics (sign-off) | `route-2` |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted: macros 70.8 ps ahead (spread 49.0 ps), clk skew 49.5 ps at 471.7 ps insertion, cfg_clk 1.2 ps behind clk | `route-2`, scripts/clock_report.tcl |
+| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops; shift simulation passes on the final netlist | `route-2`, scripts/scan_shift_sim.py |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | not judged yet: sign-off's power and IR checks could not match 16 scan-input net names in the SPEF; the placed estimate at an activity-0.5 guess is 2.6% VDD and 2.8% VSS (3.3% and 3.5% at 1.25 times) | `route-2`, `ir-3` |
+| DRC, LVS | clean | DRC passes on the 87 sampled windows; one short (VDD to one signal net on M3) | `route-2` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every failed check only had a stale pending row; open items are listed in signoff/pending | `route-2` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates.
 
@@ -43,25 +47,29 @@ Figures that rest on the typical-only fakeram views, or on the specification's m
 
 Closed: the specification and interface, two Murphi models (`make model`), the RTL of every unit at full size and
 twelve fetch-queue entries, frozen at commit d2ef5ff, the self-checking bench with twelve runs, constraints for both
-modes, and the flow through global routing on the designed floorplan: scan flops and eight chains stitched by
-placement, the clock tree with its early macro branch and balanced leaves, and timing repair at both corners.
-The outline at 54% is measured on the frozen netlist.
+modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement, the
+clock tree with its early macro branch and balanced leaves, timing repair at both corners, global and detailed
+routing on M2 to M7, fill and the GDS. The outline at 54% is measured on the frozen netlist. On the routed layout,
+sign-off passes the bench and gate-level simulation, equivalence, crossings, placement, macros, grid, antenna,
+DRC on its sampled windows, corners, clocks, SDC, constraint and exception checks.
 
-Open:
+Open (signoff/pending holds each with its figure):
 
-* Detailed routing (run `route-1`) did not finish: 23,115 violations after its first pass, mostly end-of-line
-  and spacing on M2, then 3,585 and 2,837, and each pass takes about 45 minutes at eight threads and 25 GB. The
-  final netlist, GDS, hand-off views and the whole sign-off run wait on it; every such check stands in
-  signoff/pending.
-* Static IR drop: the estimates are over the limit on both nets. A 40 mV VSS strip under the tag and predecode
-  macros came from core straps that stopped short of the rails next to the macros (`ir-2`); the grid now reaches
-  them and has twice the M5 straps, which brought the placed estimate from 3.1% VDD and 4.1% VSS to 2.6% and 2.8%
-  (`ir-3`). The routed database behind route-1 still has the first grid, so the next full run starts at the
-  floorplan.
-* The macro branch leads the registers by 116 ps with global-route parasitics, against about 80 ps planned; it was
-  tuned on the placement estimate (`cts-1`).
-* Hold repair added about 1.6 buffers a flop, nearly all on scan paths. Freeing the kit's delay cells before
-  repair did not change its choice of buffer (`cts-1`), so the scan paths' hold is still to be reworked.
+* One M3 short between VDD and a signal net, the router's last marker after six passes, which also fails LVS.
+  The routing ECO stage (`make eco`, flow/eco.tcl) reroutes the nets named in the router's markers.
+* Power and static IR drop could not run: the clock-tree hook named the scan-input port buffers after their
+  ports (`scan_in[5]_buffer`), and sign-off cannot match those names in the SPEF. The ECO stage renames them.
+* Setup misses by 34.1 ps at 73 endpoints on the squash compare into the fetch response register; the flow's
+  global-route estimate had that path at +1.7 ps.
+* Hold misses of 30 to 57 ps on the scan-input ports' paths into their chains' first flops, timed without the
+  parasitics of those nets.
+* Slew over 0.32 ns at 54 pins: the macro branch's unbuffered feeds from its root buffer (up to 0.53 ns) and about
+  50 data pins (up to 0.38 ns).
+* Utilization on the final layout is 57.8%, against 54% at placement: 11,030 hold buffers, mostly on scan paths,
+  and the tree add the difference.
+* The next clock tree (`cts-2`, variant clk2, through global routing only) adds a repeater every 40 um on the
+  macro feeds and frees the kit's delay cells for hold repair: 6,200 fewer cells after global routing, macros
+  75.8 ps early with 48.5 ps of spread, setup +3.1 ps. Its hook differs from the one that built `route-2`.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low.
@@ -110,8 +118,8 @@ signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets |
-| `make place`, `make cts`, `make global-route`, `make route`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set |
-| `make signoff` | the flow to GDS, then `signoff run` and the own checks above (scripts/signoff.sh) |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` reroutes the nets in the router's last markers |
+| `make signoff` | the flow to GDS, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
 | `make handoff` | GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order in build/handoff/ |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
 | `make bench` | the testbench on the RTL through signoff |
