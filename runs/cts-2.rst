@@ -24,7 +24,7 @@ the clock wires estimated on M5, and the routed branch uses M4 to M7 with its vi
 Fix
 ---
 
-flow/cts_post.tcl now gives each group's feed a BUFx8 repeater every 40 um on the line from the root buffer to the
+In variant clk2, flow/cts_post.tcl gives each group's feed a BUFx8 repeater every 40 um on the line from the root buffer to the
 group buffer, moved out of any macro it would land in, so that no clock wire in the branch is longer than about
 40 um and the two estimates agree. The same run also freed the kit's delay cells (HB1xp67 to HB4xp67) for hold
 repair with their full names. The earlier attempt in cts-1 had not freed them, which is why its repair still
