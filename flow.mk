@@ -122,8 +122,8 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-# Routing ECO on the filled database; final reads 5_route.odb, so the ECO's
-# result takes its place, while a new route stage writes it afresh.
+# ECO on the filled database; final reads 5_route.odb, so the ECO's result
+# takes its place, while a new route stage writes it afresh.
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-*
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

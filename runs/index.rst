@@ -74,10 +74,10 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
    * - route-2
      - 6a4736f
-     - detailed routing, fill, GDS and the first whole sign-off (base, new grid)
+     - detailed routing, fill, GDS, ECO stage and whole sign-off (base, new grid); IR 0.75% / 0.87%
      - -34.1
      - -970
-     - -56.7
+     - -14.9
      - 0
      - 1 (short, M3)
      - -

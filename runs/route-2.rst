@@ -94,3 +94,58 @@ Diagnosis
   estimate had at +1.7 ps: extraction reads about 35 ps worse.
 * The slew misses are the macro branch's long feeds from the root buffer (cts-2) and about 50 data pins on nets
   that the flow's repair had just under the limit.
+
+Routing ECO
+-----------
+
+A first ECO stage ripped up ``_21657_`` on the filled database and ran detailed_route again. The router does not
+work on the one net alone: its first pass visited the whole die again (38.7 minutes at eight threads beside the
+sign-off run) and reported 259 markers, nearly all M1 and M2 spacing against the filler cells that were placed
+after routing::
+
+   Viol/Layer          M1     M2     M3     V3
+   CutSpcTbl            0      0      0      2
+   Metal Spacing       97    150      3      0
+   Short                0      2      2      0
+   eolKeepOut           0      0      3      0
+
+Its second pass was heading for another 40 minutes, so it was stopped, and the stage now only renames the
+scan-input buffers and nets (flow/eco.tcl). The short stays open. Rerouting it should start from the database
+before fill (5_2_route.odb), with fill placed again after it.
+
+Sign-off after the ECO stage
+----------------------------
+
+With the buffers renamed, ``make final`` ran again (about 10 minutes) and so did the whole sign-off (30 minutes at
+ten jobs, ``SIGNOFF_ARGS=--record``). 21 checks passed, among them parasitics, power and IR, which had not run
+before. The verdict line read FAIL only because the pending rows of power, IR and parasitics now had nothing to
+excuse; those rows are gone. Static drop at the workload's activity, with the bumps as the only feed points::
+
+   Total power      : 6.33e-02 W
+   VDD  Worstcase IR drop: 5.28e-03 V   Percentage drop : 0.75 %
+   VSS  Worstcase IR drop: 6.07e-03 V   Percentage drop : 0.87 %
+
+.. image:: images/route-2_vss.png
+
+The placed estimates of ir-3 (2.6% and 2.8%) toggled every net at half the clock rate and had each clock gate
+drive its flops before the tree existed; the workload's own activity and the routed tree give about a third of
+that, so the grid holds the 2.4% limit at virus power more than twice over. The worst VSS points are the mirror
+macros' supply pins and the north band above the data macros.
+
+Hold is now timed with the scan-input wires: two endpoints miss, -11.5 ps at SS and -14.9 ps at FF, both on
+scan_in[3] into its chain's first flop (u_fetch_queue.g_entry[2].block_q[33]). Setup, slew, the short and LVS are
+unchanged. The own checks passed except the floorplan script's utilization (57.8%): scan shift through all eight
+chains on the renamed final netlist, the four-state reset check, the cell count, the SLVT share (12.2%), the
+clock plan (macros 70.8 ps early, cfg_clk 1.2 ps from clk) and the outline.
+
+=====================  ==================  ==================
+figure                 first run           after the ECO stage
+=====================  ==================  ==================
+setup WNS, SS          -34.1 ps            -34.1 ps
+hold WNS               -56.7 ps (SS)       -14.9 ps (FF)
+nets without RC        16                  0
+power                  not run             63.3 mW
+IR drop VDD / VSS      not run             0.75% / 0.87%
+slew misses, SS        54 pins             54 pins
+router markers         1                   1
+=====================  ==================  ==================

@@ -11,8 +11,9 @@ omolon_l1i,core_area_um2,38996
 omolon_l1i,die_area_um2,40739.1
 omolon_l1i,excepted_endpoints,0
 omolon_l1i,exceptions,2
-omolon_l1i,hold_slack_ns,-0.056744
+omolon_l1i,hold_slack_ns,-0.014888
 omolon_l1i,period_ns,1.176
+omolon_l1i,power_mw,63.3001
 omolon_l1i,setup_slack_ns,-0.034095
 omolon_l1i,synth_cells,50877
 omolon_l1i,timed_endpoints,34808

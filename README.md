@@ -7,9 +7,9 @@ credited snoop channel and a mirror of its tags: a snoop invalidates the line an
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
-is routed and streamed to GDS (run `route-2`), and the whole sign-off has run on it once: it is not signed off.
-Setup misses by 34 ps on the squash paths, a few scan-input and slew limits are broken, one short was left by the
-router, and static IR drop could not yet be judged (below).
+is routed and streamed to GDS (run `route-2`), and the whole sign-off has run on it: it is not signed off.
+Static IR drop meets its limit with room to spare, but setup misses by 34 ps on the squash paths, two scan-input
+paths miss hold by up to 15 ps, 54 pins break the slew limit, and one short was left by the router (below).
 
 ![Base variant routed and filled, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -20,7 +20,8 @@ AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
-Sign-off figures are from the first whole run, `route-2` on commit 6a4736f (runs/signoff.csv is its record).
+Sign-off figures are from the whole run on the routed layout after its ECO stage, `route-2` (runs/signoff.csv is
+its record).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,12 +35,13 @@ Sign-off figures are from the first whole run, `route-2` on commit 6a4736f (runs
 | utilization | 54% at freeze | 54.0% placed; 57.8% in the final layout | `fq12v`, `base`, `route-2`, scripts/outline.tcl, scripts/check_floorplan.tcl |
 | SLVT share | at most 35% of cells | 12.2% in the final layout | `route-2`, scripts/vt_share.py |
 | setup, slow corner | closed in both modes, with OCV | -34.1 ps WNS, 73 endpoints, func mode, extracted (sign-off) | `route-2` |
-| hold | closed at SS and FF | -56.7 ps at SS, -43.9 ps at FF, 4 to 6 scan-input endpoints, timed without their parasitics (sign-off) | `route-2` |
+| hold | closed at SS and FF | -11.5 ps at SS, -14.9 ps at FF, 1 or 2 endpoints, both on scan_in[3] into its chain's first flop (sign-off) | `route-2` |
 | clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted: macros 70.8 ps ahead (spread 49.0 ps), clk skew 49.5 ps at 471.7 ps insertion, cfg_clk 1.2 ps behind clk | `route-2`, scripts/clock_report.tcl |
 | full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops; shift simulation passes on the final netlist | `route-2`, scripts/scan_shift_sim.py |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | not judged yet: sign-off's power and IR checks could not match 16 scan-input net names in the SPEF; the placed estimate at an activity-0.5 guess is 2.6% VDD and 2.8% VSS (3.3% and 3.5% at 1.25 times) | `route-2`, `ir-3` |
+| power | (virus workload) | 63.3 mW at the workload's activity, typical corner, the specification's macro powers | `route-2` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.87% VSS of 0.7 V at virus power (5.3 and 6.1 mV), fed at the 96 VDD and 84 VSS bump points; 0.94% and 1.08% at 1.25 times | `route-2` |
 | DRC, LVS | clean | DRC passes on the 87 sampled windows; one short (VDD to one signal net on M3) | `route-2` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: every failed check only had a stale pending row; open items are listed in signoff/pending | `route-2` |
+| sign-off | SIGNOFF PASS | not signed off: 21 checks pass; routing, LVS, slack and electrical stay open, each in signoff/pending (the run's FAIL verdict came from three pending rows that it no longer needed) | `route-2` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates.
 
@@ -50,19 +52,20 @@ twelve fetch-queue entries, frozen at commit d2ef5ff, the self-checking bench wi
 modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement, the
 clock tree with its early macro branch and balanced leaves, timing repair at both corners, global and detailed
 routing on M2 to M7, fill and the GDS. The outline at 54% is measured on the frozen netlist. On the routed layout,
-sign-off passes the bench and gate-level simulation, equivalence, crossings, placement, macros, grid, antenna,
-DRC on its sampled windows, corners, clocks, SDC, constraint and exception checks.
+sign-off passes the bench and gate-level simulation, coverage and mutants, equivalence, crossings, placement,
+macros, grid, power and static IR drop, DRC on its sampled windows, corners, parasitics, clocks, SDC, constraint
+and exception checks. The hand-off views (`make handoff`) and the virus-load IR map (`make ir-map`) are written
+from this layout.
 
 Open (signoff/pending holds each with its figure):
 
 * One M3 short between VDD and a signal net, the router's last marker after six passes, which also fails LVS.
-  The routing ECO stage (`make eco`, flow/eco.tcl) reroutes the nets named in the router's markers.
-* Power and static IR drop could not run: the clock-tree hook named the scan-input port buffers after their
-  ports (`scan_in[5]_buffer`), and sign-off cannot match those names in the SPEF. The ECO stage renames them.
+  Rerouting it on the filled database made the router visit the whole die again (`route-2`), so the ECO stage
+  (`make eco`, flow/eco.tcl) now only renames the scan-input buffers, whose bracketed names sign-off could not
+  match in the SPEF; the reroute is to start from the database before fill.
 * Setup misses by 34.1 ps at 73 endpoints on the squash compare into the fetch response register; the flow's
   global-route estimate had that path at +1.7 ps.
-* Hold misses of 30 to 57 ps on the scan-input ports' paths into their chains' first flops, timed without the
-  parasitics of those nets.
+* Hold misses of 11.5 ps (SS) and 14.9 ps (FF) on scan_in[3]'s path straight into its chain's first flop.
 * Slew over 0.32 ns at 54 pins: the macro branch's unbuffered feeds from its root buffer (up to 0.53 ns) and about
   50 data pins (up to 0.38 ns).
 * Utilization on the final layout is 57.8%, against 54% at placement: 11,030 hold buffers, mostly on scan paths,
