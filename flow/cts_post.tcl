@@ -176,6 +176,56 @@ set branch_net [new_clock_net clk_macro_root_net]
 [$branch_root findITerm A] connect [[$block findBTerm clk] getNet]
 [$branch_root findITerm Y] connect $branch_net
 
+# Feeds from the root to the groups run up to 230 um. Left unbuffered, they
+# read up to 100 ps slower with global-route parasitics than with the M5
+# estimate that the group delays are tuned on, so each feed gets a repeater
+# every 40 um on the line from the root, moved out of any macro it falls in.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] / double($dbu) - 3.0 }] \
+      [expr { [$box yMin] / double($dbu) - 2.0 }] [expr { [$box xMax] / double($dbu) + 3.0 }] \
+      [expr { [$box yMax] / double($dbu) + 2.0 }]]
+  }
+}
+
+proc clear_of_macros { x y boxes } {
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set moved 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set exits [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+          [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+        set moved 1
+      }
+    }
+    if { !$moved } {
+      break
+    }
+  }
+  return [list $x $y]
+}
+
+proc branch_feed { group from_x from_y to_x to_y source_net boxes } {
+  set length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
+  set repeaters [expr { int(ceil($length / 40.0)) - 1 }]
+  set net $source_net
+  for { set index 1 } { $index <= $repeaters } { incr index } {
+    set share [expr { double($index) / ($repeaters + 1) }]
+    lassign [clear_of_macros [expr { $from_x + $share * ($to_x - $from_x) }] \
+      [expr { $from_y + $share * ($to_y - $from_y) }] $boxes] x y
+    set repeater [new_clock_buffer clk_macro_${group}_feed_$index BUFx8_ASAP7_75t_L $x $y]
+    set next [new_clock_net clk_macro_${group}_feed_${index}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    set net $next
+  }
+  return $net
+}
+
 set grouped 0
 set group_buffers {}
 dict for {group patterns} $macro_groups {
@@ -200,10 +250,11 @@ dict for {group patterns} $macro_groups {
     utl::error FLW 943 "Macro group $group matches no macro"
   }
   set count [llength $pins]
-  set buffer [new_clock_buffer clk_macro_$group BUFx8_ASAP7_75t_L \
-    [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+  set group_x [expr { $sum_x / $count }]
+  set group_y [expr { $sum_y / $count }]
+  set buffer [new_clock_buffer clk_macro_$group BUFx8_ASAP7_75t_L $group_x $group_y]
   set net [new_clock_net clk_macro_${group}_net]
-  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm A] connect [branch_feed $group $clk_x $clk_y $group_x $group_y $branch_net $macro_boxes]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     $pin connect $net
@@ -306,6 +357,10 @@ detailed_placement
 source $::env(OMOLON_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# The kit's delay cells are offered to hold repair, which the platform's *xp*
+# rule keeps out otherwise. Repair then uses one HB4xp67 where it needed about
+# 1.7 BUFx2.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,3 +4,10 @@
 # carry only the power mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Repair margins
+# Sign-off on the extracted route-2 layout read setup 35 ps worse than the
+# flow's global-route estimate on the squash paths, and net slews up to 20%
+# over it, so repair at global routing aims that much further.
+set ::env(SETUP_SLACK_MARGIN) 35
+set ::env(SLEW_MARGIN) 20

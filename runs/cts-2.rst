@@ -24,7 +24,7 @@ the clock wires estimated on M5, and the routed branch uses M4 to M7 with its vi
 Fix
 ---
 
-In variant clk2, flow/cts_post.tcl gives each group's feed a BUFx8 repeater every 40 um on the line from the root buffer to the
+flow/cts_post.tcl now gives each group's feed a BUFx8 repeater every 40 um on the line from the root buffer to the
 group buffer, moved out of any macro it would land in, so that no clock wire in the branch is longer than about
 40 um and the two estimates agree. The same run also freed the kit's delay cells (HB1xp67 to HB4xp67) for hold
 repair with their full names. The earlier attempt in cts-1 had not freed them, which is why its repair still
@@ -62,6 +62,24 @@ The base layout, once routed and extracted (route-2), put its macros 70.8 ps ahe
 spread of 49.0 ps, so the global-route estimate overstated the long feeds' delay by about as much as the
 placement estimate understated it. Sign-off still found their slew over the 0.32 ns limit (0.532 ns at the
 mirror group's buffer, 0.492 ns at way 3's), which the repeaters remove, since no feed is then longer than 40 um.
+
+Repair margins at global routing
+--------------------------------
+
+Sign-off on route-2 read setup 35 ps worse than the flow's global-route estimate and net slews up to 20% over it,
+so flow/global_route_pre.tcl now sets SETUP_SLACK_MARGIN to 35 ps and SLEW_MARGIN to 20% for the stage's repair.
+clk2's global routing ran again with them (same tree)::
+
+   repair_design -verbose -slew_margin 20
+   [INFO RSZ-0034] Found 27 slew violations.
+   [INFO RSZ-0038] Inserted 40 buffers in 25 nets.
+   repair_timing -setup_margin 35 -hold_margin 10 -repair_tns 100 -verbose
+   [INFO RSZ-0094] Found 248 endpoints with setup violations.
+       final |       0 |      41 |       16 |      0 |     2 |    +0.0% |   39.301 | ...
+   [INFO RSZ-0032] Inserted 118 hold buffers.
+
+Repair met the margin with 41 resized cells and 16 buffers, global routing still has no overflow, and 59,816
+cells stand after the stage (with taps). Whether 35 ps is enough is for the next sign-off run to show.
 
 What is left
 ------------

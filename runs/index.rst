@@ -73,7 +73,7 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - -
      - -
    * - route-2
-     - 6a4736f
+     - 29de93d
      - detailed routing, fill, GDS, ECO stage and whole sign-off (base, new grid); IR 0.75% / 0.87%
      - -34.1
      - -970

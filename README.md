@@ -20,8 +20,8 @@ AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
-Sign-off figures are from the whole run on the routed layout after its ECO stage, `route-2` (runs/signoff.csv is
-its record).
+Sign-off figures are from the whole run on the routed layout after its ECO stage, `route-2` on commit 29de93d
+(runs/signoff.csv is its record).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,7 +72,9 @@ Open (signoff/pending holds each with its figure):
   and the tree add the difference.
 * The next clock tree (`cts-2`, variant clk2, through global routing only) adds a repeater every 40 um on the
   macro feeds and frees the kit's delay cells for hold repair: 6,200 fewer cells after global routing, macros
-  75.8 ps early with 48.5 ps of spread, setup +3.1 ps. Its hook differs from the one that built `route-2`.
+  75.8 ps early with 48.5 ps of spread, setup +3.1 ps. Global-route repair now also aims 35 ps past setup and
+  20% under the slew limit. The flow's hooks carry these changes from the commit after `route-2`, so the next
+  full run differs from it from the clock tree on, and has not yet been routed.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low.
