@@ -388,12 +388,17 @@ builder balances only registers and clock gates. After it, the script
   means but leaves up to 125 ps between the leaves inside a branch;
 * delays cfg_clk at its port until its registers arrive with those of clk;
 * hangs the 14 macros on a branch of their own from the clk port: one buffer per group of facing macros (each
-  way's pair, the tag and predecode macros, the mirror pair), delay buffers ahead of the early groups, and delay
-  buffers ahead of the branch root until the macros lead the registers by the delay buffer count nearest 80 ps;
+  way's pair, the tag and predecode macros, the mirror pair), fed from the branch root through a repeater every
+  40 um so that no branch wire is long enough to break the slew limit, delay buffers ahead of the early groups,
+  and delay buffers ahead of the branch root until the macros lead the registers by the delay buffer count
+  nearest 80 ps;
 * buffers the scan inputs, whose nets hold repair would not otherwise touch.
 
 The SDC is then read again with propagated clocks, so that the port delays count from the mean register
-arrival, and setup and hold are repaired at both corners. scripts/clock_report.tcl measures insertion delay,
+arrival, and setup and hold are repaired at both corners. Hold repair may use the kit's delay cells (HB1xp67
+to HB4xp67), which take the place of about 1.7 buffers each on the scan paths. Global routing repairs again
+with its own parasitics, aiming 35 ps past setup and 20% under the slew limit, because extraction reads worse
+than the global-route estimate by about that much. scripts/clock_report.tcl measures insertion delay,
 skew and the macro lead on any database after the tree.
 
 Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its
