@@ -21,7 +21,9 @@ AXI4-Lite, control and test pins on the west edge.
 ## Targets and results
 
 Sign-off figures are from the whole run on the routed layout after its ECO stage, `route-2` on commit 29de93d
-(runs/signoff.csv is its record).
+(runs/signoff.csv is its record). That run built the stages one `make` target at a time and then ran
+scripts/signoff.sh, as `make signoff` does after the final stage; one uninterrupted `make signoff` from a clean
+checkout, about five hours, has not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -123,7 +125,7 @@ signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets |
-| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` reroutes the nets in the router's last markers |
+| `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (it renames the scan-input buffers for sign-off) |
 | `make signoff` | the flow to GDS, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
 | `make handoff` | GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order in build/handoff/ |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
