@@ -122,7 +122,7 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
-# ECO on the filled database; final reads 5_route.odb, so the ECO's result
+# ECO on the routed database before fill; final reads 5_route.odb, so the ECO's result
 # takes its place, while a new route stage writes it afresh.
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-*
