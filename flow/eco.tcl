@@ -62,6 +62,29 @@ proc report_eco_state { title } {
 }
 tee -file $report { report_eco_state "routed, extracted" }
 
+# Netlist and placement before the repair
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc instance_state { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [instance_state $inst]
+}
+
 # Repair
 # Slew first, since its buffers move setup; then hold, then setup. The
 # margins cover the difference between a global-route estimate and the
@@ -69,9 +92,62 @@ tee -file $report { report_eco_state "routed, extracted" }
 repair_design -slew_margin 10 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -verbose
+
+# Legal sites for the new and resized cells
+# Every other cell is locked while the legalizer runs, so that only the
+# repaired cells move and the rest of the routing stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
+       && [dict get $instances_before $name] eq [instance_state $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 tee -file $report -append { report_eco_state "after repair, changed nets estimated" }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+# Wires of the changed nets
+# A net whose pins changed, or whose cells were added, resized or moved,
+# loses its wire, and the router draws it again on its new guide.
+set changed_instances [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst] } {
+    dict set changed_instances $name 1
+  }
+}
+set cleared 0
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $changed_instances [[$iterm getInst] getName]] } {
+      set changed 1
+      break
+    }
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    incr unrouted
+  } elseif { $changed } {
+    odb::dbWire_destroy $wire
+    incr cleared
+    incr unrouted
+  }
+}
+puts "changed instances: [dict size $changed_instances], wires cleared here: $cleared, nets to route: $unrouted"
+global_connect
 
 # Detailed routing of the changed nets
 set route_args {}
