@@ -37,10 +37,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 write_spef $spef
 
-# Global routes for the nets that the repair changes
-# Unchanged nets keep their extracted parasitics. A net that a repair
-# changes is estimated from its incremental global route until the router
-# has drawn it.
+# Parasitics
+# Every net keeps its extracted parasitics, since the ECO changes no wire.
+# The global router is started because swapping a cell's master calls it
+# back, and it crashes when it holds no routes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
@@ -62,108 +62,84 @@ proc report_eco_state { title } {
 }
 tee -file $report { report_eco_state "routed, extracted" }
 
-# Netlist and placement before the repair
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Setup by threshold voltage
+# Only cells of the same footprint are swapped, so no wire changes and the
+# routed database needs no new routing. An ECO that inserted buffers would
+# need the detailed router again, and on this database an incremental global
+# route left duplicated guides that broke the router's first pass (route-3).
+set setup_margin 5
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+
+# Hold by threshold voltage
+# On each path within the hold margin, walking back from its endpoint to the
+# launching register, a cell moves to the next slower flavour (SLVT to LVT,
+# LVT to RVT) when that helps the endpoint and costs no setup below the margin.
+proc slower_flavour { master } {
+  if { [regexp {^(.*)_SL$} $master match base] } {
+    return ${base}_L
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
+  if { [regexp {^(.*)_L$} $master match base] } {
+    return ${base}_R
   }
-  return [lsort $pins]
-}
-proc instance_state { inst } {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
-set instances_before [dict create]
-foreach inst [$block getInsts] {
-  dict set instances_before [$inst getName] [instance_state $inst]
+  return ""
 }
 
-# Repair
-# Slew first, since its buffers move setup; then hold, then setup. The
-# margins cover the difference between a global-route estimate and the
-# extracted wire on the changed nets.
-repair_design -slew_margin 10 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-repair_timing -setup -setup_margin 5 -verbose
+set hold_margin 5
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  lappend hold_ends [get_full_name [[$end path] pin]]
+}
+set swapped 0
+foreach end_name $hold_ends {
+  set end_pin [get_pins $end_name]
+  set path [[find_timing_paths -path_delay min -to $end_pin -group_path_count 1] path]
+  set pins [$path pins]
+  if { [get_full_name [lindex $pins 0]] ne $end_name } {
+    set pins [lreverse $pins]
+  }
+  set drivers {}
+  foreach pin [lrange $pins 1 end] {
+    if { [$pin is_top_level_port] } {
+      break
+    }
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]] } {
+      break
+    }
+    lappend drivers [get_full_name $cell]
+  }
 
-# Legal sites for the new and resized cells
-# Every other cell is locked while the legalizer runs, so that only the
-# repaired cells move and the rest of the routing stays valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $instances_before $name]
-       && [dict get $instances_before $name] eq [instance_state $inst] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-tee -file $report -append { report_eco_state "after repair, changed nets estimated" }
-
-# Wires of the changed nets
-# A net whose pins changed, or whose cells were added, resized or moved,
-# loses its wire, and the router draws it again on its new guide.
-set changed_instances [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $instances_before $name] || [dict get $instances_before $name] ne [instance_state $inst] } {
-    dict set changed_instances $name 1
-  }
-}
-set cleared 0
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net] }]
-  foreach iterm [$net getITerms] {
-    if { [dict exists $changed_instances [[$iterm getInst] getName]] } {
-      set changed 1
+  foreach cell_name $drivers {
+    set cell [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    set slower [slower_flavour $master]
+    if { $slower eq "" || [llength [get_lib_cells -quiet */$slower]] == 0 } {
+      continue
+    }
+    set hold_before [get_property $end_pin slack_min]
+    set setup_before [sta::worst_slack -max]
+    set hold_worst_before [sta::worst_slack -min]
+    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+    set hold_after [get_property $end_pin slack_min]
+    set setup_after [sta::worst_slack -max]
+    set hold_worst_after [sta::worst_slack -min]
+    if { $hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin)
+         && $hold_worst_after >= min($hold_worst_before, $hold_after) } {
+      puts [format "hold swap %s %s to %s: %s %.2f to %.2f ps" $cell_name $master $slower $end_name $hold_before $hold_after]
+      incr swapped
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    if { [get_property $end_pin slack_min] >= $hold_margin } {
       break
     }
   }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    incr unrouted
-  } elseif { $changed } {
-    odb::dbWire_destroy $wire
-    incr cleared
-    incr unrouted
-  }
 }
-puts "changed instances: [dict size $changed_instances], wires cleared here: $cleared, nets to route: $unrouted"
-global_connect
-
-# Detailed routing of the changed nets
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -droute_end_iter 8 -verbose 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-if { [repair_antennas] } {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if { ![design_is_routed] } {
-  utl::error FLW 973 "Nets are left unrouted after the ECO"
-}
+puts "hold swaps: $swapped"
+tee -file $report -append { report_eco_state "after the swaps" }
 
 # Fill
 filler_placement $::env(FILL_CELLS)
