@@ -37,6 +37,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 write_spef $spef
 
+# Nets without a wire
+proc nets_without_wire { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired_before [nets_without_wire $block]
+
 # Parasitics
 # Every net keeps its extracted parasitics, since the ECO changes no wire.
 # The global router is started because swapping a cell's master calls it
@@ -62,18 +74,22 @@ proc report_eco_state { title } {
 }
 tee -file $report { report_eco_state "routed, extracted" }
 
-# Setup by threshold voltage
+# Threshold-voltage swaps
 # Only cells of the same footprint are swapped, so no wire changes and the
 # routed database needs no new routing. An ECO that inserted buffers would
 # need the detailed router again, and on this database an incremental global
-# route left duplicated guides that broke the router's first pass (route-3).
-set setup_margin 5
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
-
-# Hold by threshold voltage
-# On each path within the hold margin, walking back from its endpoint to the
-# launching register, a cell moves to the next slower flavour (SLVT to LVT,
-# LVT to RVT) when that helps the endpoint and costs no setup below the margin.
+# route doubled the guides of many nets, after which the router's first pass
+# broke down (route-3). repair_timing is not used for the swaps, because it
+# drops the wires of the nets around every cell that it touches.
+proc faster_flavour { master } {
+  if { [regexp {^(.*)_R$} $master match base] } {
+    return ${base}_L
+  }
+  if { [regexp {^(.*)_L$} $master match base] } {
+    return ${base}_SL
+  }
+  return ""
+}
 proc slower_flavour { master } {
   if { [regexp {^(.*)_SL$} $master match base] } {
     return ${base}_L
@@ -84,15 +100,10 @@ proc slower_flavour { master } {
   return ""
 }
 
-set hold_margin 5
-set hold_ends {}
-foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1] {
-  lappend hold_ends [get_full_name [[$end path] pin]]
-}
-set swapped 0
-foreach end_name $hold_ends {
-  set end_pin [get_pins $end_name]
-  set path [[find_timing_paths -path_delay min -to $end_pin -group_path_count 1] path]
+# Cells that drive the data path into an endpoint, from the endpoint back to
+# the launching register
+proc path_drivers { end_name delay } {
+  set path [[find_timing_paths -path_delay $delay -to [get_pins $end_name] -group_path_count 1] path]
   set pins [$path pins]
   if { [get_full_name [lindex $pins 0]] ne $end_name } {
     set pins [lreverse $pins]
@@ -111,35 +122,71 @@ foreach end_name $hold_ends {
     }
     lappend drivers [get_full_name $cell]
   }
+  return $drivers
+}
 
-  foreach cell_name $drivers {
-    set cell [get_cells $cell_name]
-    set master [get_property $cell ref_name]
-    set slower [slower_flavour $master]
-    if { $slower eq "" || [llength [get_lib_cells -quiet */$slower]] == 0 } {
-      continue
-    }
-    set hold_before [get_property $end_pin slack_min]
-    set setup_before [sta::worst_slack -max]
-    set hold_worst_before [sta::worst_slack -min]
-    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
-    set hold_after [get_property $end_pin slack_min]
-    set setup_after [sta::worst_slack -max]
-    set hold_worst_after [sta::worst_slack -min]
-    if { $hold_after > $hold_before && $setup_after >= min($setup_before, $setup_margin)
-         && $hold_worst_after >= min($hold_worst_before, $hold_after) } {
-      puts [format "hold swap %s %s to %s: %s %.2f to %.2f ps" $cell_name $master $slower $end_name $hold_before $hold_after]
-      incr swapped
-    } else {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-    }
-    if { [get_property $end_pin slack_min] >= $hold_margin } {
-      break
+proc endpoints_within { delay margin } {
+  set names {}
+  foreach end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend names [get_full_name [[$end path] pin]]
+  }
+  return $names
+}
+
+# A swap stays when it helps its endpoint and takes the other check's worst
+# slack neither lower nor below its margin.
+proc swap_along_paths { check margin other_margin } {
+  if { $check eq "setup" } {
+    set delay max
+    set other min
+    set property slack_max
+    set flavour faster_flavour
+  } else {
+    set delay min
+    set other max
+    set property slack_min
+    set flavour slower_flavour
+  }
+  set swapped 0
+  foreach end_name [endpoints_within $delay $margin] {
+    set end_pin [get_pins $end_name]
+    foreach cell_name [path_drivers $end_name $delay] {
+      set cell [get_cells $cell_name]
+      set master [get_property $cell ref_name]
+      set target [$flavour $master]
+      if { $target eq "" || [llength [get_lib_cells -quiet */$target]] == 0 } {
+        continue
+      }
+      set end_before [get_property $end_pin $property]
+      set other_before [sta::worst_slack -$other]
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      set end_after [get_property $end_pin $property]
+      set other_after [sta::worst_slack -$other]
+      if { $end_after > $end_before && $other_after >= min($other_before, $other_margin) } {
+        puts [format "%s swap %s %s to %s: %s %.2f to %.2f ps" $check $cell_name $master $target $end_name $end_before $end_after]
+        incr swapped
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+      if { [get_property $end_pin $property] >= $margin } {
+        break
+      }
     }
   }
+  puts "$check swaps: $swapped"
 }
-puts "hold swaps: $swapped"
+
+set setup_margin 5
+set hold_margin 5
+swap_along_paths setup $setup_margin $hold_margin
+swap_along_paths hold $hold_margin $setup_margin
 tee -file $report -append { report_eco_state "after the swaps" }
+
+# The swaps must leave every wire in place.
+set unwired_after [nets_without_wire $block]
+if { $unwired_after != $unwired_before } {
+  utl::error FLW 974 "The ECO left [expr { $unwired_after - $unwired_before }] more nets without a wire"
+}
 
 # Fill
 filler_placement $::env(FILL_CELLS)
