@@ -81,6 +81,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 1 (short, M3)
      - -
+   * - route-3
+     - f05a101
+     - detailed routing from cts-2, metal-free ECO (VT swaps), fill, GDS and whole sign-off; see record
+     - +6.8
+     - 0
+     - -4.05 (FF)
+     - 0
+     - 4 (2 shorts, 2 spacing)
+     - -
    * - cts-2
      - 074e739
      - clock tree with macro-feed repeaters and delay cells for hold, global routing (variant clk2)
@@ -163,6 +172,7 @@ Records
    trial-4
    trial-6
    route-2
+   route-3
    cts-2
    cts-1
    route-1
