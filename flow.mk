@@ -126,7 +126,8 @@ $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 # takes its place, while a new route stage writes it afresh.
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-*
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	ECO_STEP=swap $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(FLOW_STAMPS) && touch $@
 

@@ -32,10 +32,16 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 
 # Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extract_parasitics drops the router's patch shapes from the database (route-3
+# lost them and failed routing and DRC by thousands of markers), so it runs in
+# a session of its own, whose database is thrown away.
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-write_spef $spef
+if { $::env(ECO_STEP) eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 
 # Nets without a wire
 proc nets_without_wire { block } {
@@ -77,10 +83,10 @@ tee -file $report { report_eco_state "routed, extracted" }
 # Threshold-voltage swaps
 # Only cells of the same footprint are swapped, so no wire changes and the
 # routed database needs no new routing. An ECO that inserted buffers would
-# need the detailed router again, and on this database an incremental global
-# route doubled the guides of many nets, after which the router's first pass
-# broke down (route-3). repair_timing is not used for the swaps, because it
-# drops the wires of the nets around every cell that it touches.
+# need the detailed router again, which broke down on this database after an
+# incremental global route and the extraction (route-3). repair_timing is not
+# used for the swaps, because it drops the wires of the nets around every cell
+# that it touches.
 proc faster_flavour { master } {
   if { [regexp {^(.*)_R$} $master match base] } {
     return ${base}_L

@@ -127,9 +127,18 @@ short-edged segments, for example::
    first point 611460,495108) (line=626394, cell=, file=6_final.def)
 
 at the places where LVS and DRC find M2 shapes of the database missing from the GDS (152.86 um, 123.78 um, in DEF
-units of 4,000 per um), most likely the same lost patches. The fix, not yet made, is to extract in a session of
-its own and to apply the renames and swaps to a database that was never extracted. Setup, slew and the IR drop
-do not depend on the patches.
+units of 4,000 per um), most likely the same lost patches. Setup, slew and the IR drop do not depend on the patches.
+
+After the run, the ECO stage was split in two sessions: the first extracts and writes the SPEF, and its database
+is thrown away; the second reads the routed database, renames, reads that SPEF, swaps and fills. Run again, it
+made the same six swaps with the same slacks, and its database holds the same wire shapes as the routed one in
+a sample of every tenth net (decoded with dbWireDecoder)::
+
+   routed database (5_2_route.odb)     ops: 0 139209 4 195900 7 70838 8 10458 5 1222 11 90
+   ECO database, two sessions          ops: 0 139209 4 195900 7 70838 8 10458 5 1222 11 90
+   an extracted database (route-2)     ops: 0 6660 4 78257 9 22705 7 74722 1 9282 5 1131 2 178 10 77 11 19
+
+where opcode 8 is a patch rectangle. The sign-off has not yet run on this database.
 
 ==========================  ==================  ==================
 figure                      route-2             route-3

@@ -76,8 +76,10 @@ Open (signoff/pending holds each with its figure):
   (runs/route-3.rst), so hold buffers and the markers wait for a working reroute.
 * DRC and the routing check on `route-3` find tens of thousands of min-area, enclosure and corner-spacing markers
   that `route-2` did not have. The ECO stage wrote its database after `extract_parasitics`, which drops the
-  router's patch shapes (sign-off's routing check notes that no wire has a patch). The fix is to extract in a
-  session of its own and apply the swaps to a database that was never extracted; it has not been made or run yet.
+  router's patch shapes (sign-off's routing check notes that no wire has a patch). The stage now extracts in a
+  session of its own and applies the swaps to a database that was never extracted. Run again after `route-3`, it
+  kept every wire shape of a one-in-ten sample of nets, 10,458 patch rectangles among them, where an extracted
+  database keeps none; the sign-off has not yet run on the result.
 * Utilization on the final layout is 57.1%, against 54% at placement: the tree, repair and hold cells add 10,290
   cells to the 49,526 placed.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
