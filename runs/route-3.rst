@@ -138,7 +138,10 @@ a sample of every tenth net (decoded with dbWireDecoder)::
    ECO database, two sessions          ops: 0 139209 4 195900 7 70838 8 10458 5 1222 11 90
    an extracted database (route-2)     ops: 0 6660 4 78257 9 22705 7 74722 1 9282 5 1131 2 178 10 77 11 19
 
-where opcode 8 is a patch rectangle. The sign-off has not yet run on this database.
+where opcode 8 is a patch rectangle. After the final stage, ``signoff run --only routing,drc,lvs`` ran on the new
+database. LVS now fails only on the two shorts of the router (6 of 7 items pass; the 11 M2 shapes are back in the
+GDS). The routing and DRC checks had not finished when the session ended and were stopped, so the lost markers
+are not yet shown to be gone from them.
 
 ==========================  ==================  ==================
 figure                      route-2             route-3

@@ -68,8 +68,8 @@ Open (signoff/pending holds each with its figure):
   flavour left for them; a buffer there needs a reroute (below).
 * The router itself left four markers after six passes: two M3 spacing markers against a supply (one at the same spot
   as in `route-2`, a pin of `_21657_` under a strap's via stack) and two shorts, which also fail LVS.
-* LVS also finds 11 wires, vias or pins of the database on M2 missing from the GDS, where KLayout joined M2 paths
-  with short-edged segments, most likely the same lost patches.
+* LVS on `route-3` also found 11 M2 shapes of the database missing from the GDS, where KLayout joined M2 paths
+  with short-edged segments; they are back with the ECO stage's fix (below).
 * The ECO stage (`make eco`, flow/eco.tcl) changes no wire: it extracts with the kit's via resistances and swaps
   cells between threshold-voltage flavours of the same footprint, which took setup from -8.2 to +6.8 ps. A
   buffering ECO with an incremental reroute of the changed nets broke down in the router on this database
@@ -79,7 +79,8 @@ Open (signoff/pending holds each with its figure):
   router's patch shapes (sign-off's routing check notes that no wire has a patch). The stage now extracts in a
   session of its own and applies the swaps to a database that was never extracted. Run again after `route-3`, it
   kept every wire shape of a one-in-ten sample of nets, 10,458 patch rectangles among them, where an extracted
-  database keeps none; the sign-off has not yet run on the result.
+  database keeps none. On the new database LVS fails only on the two shorts; the routing and DRC checks have
+  not yet run on it.
 * Utilization on the final layout is 57.1%, against 54% at placement: the tree, repair and hold cells add 10,290
   cells to the 49,526 placed.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
