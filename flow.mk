@@ -35,7 +35,7 @@ GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl)
 GLOBAL_ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/global_route_pre.tcl)
 ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/detail_route_pre.tcl)
-ECO_INPUTS = $(FLOW_ROOT)/flow/eco.tcl
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_arrivals.tcl)
 FINAL_INPUTS =
 
 # Hash of a list of files (their names within the checkout and their

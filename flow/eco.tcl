@@ -81,7 +81,7 @@ proc report_eco_state { title } {
 tee -file $report { report_eco_state "routed, extracted" }
 
 # Threshold-voltage swaps
-# Only cells of the same footprint are swapped, so no wire changes and the
+# Only flavours of one cell are swapped, so no wire changes and the
 # routed database needs no new routing. An ECO that inserted buffers would
 # need the detailed router again, which broke down on this database after an
 # incremental global route and the extraction (route-3). repair_timing is not
@@ -107,7 +107,8 @@ proc slower_flavour { master } {
 }
 
 # Cells that drive the data path into an endpoint, from the endpoint back to
-# the launching register
+# the launching register, which is the last candidate. A slower launching flop
+# also delays every other path it starts, so its swap passes the same test.
 proc path_drivers { end_name delay } {
   set path [[find_timing_paths -path_delay $delay -to [get_pins $end_name] -group_path_count 1] path]
   set pins [$path pins]
@@ -123,10 +124,14 @@ proc path_drivers { end_name delay } {
       continue
     }
     set cell [get_cells -of_objects $pin]
-    if { [regexp {^(SDF|DFF|ICG|fakeram)} [get_property $cell ref_name]] } {
+    set master [get_property $cell ref_name]
+    if { [regexp {^(ICG|fakeram)} $master] } {
       break
     }
     lappend drivers [get_full_name $cell]
+    if { [regexp {^(SDF|DFF)} $master] } {
+      break
+    }
   }
   return $drivers
 }
@@ -139,8 +144,9 @@ proc endpoints_within { delay margin } {
   return $names
 }
 
-# A swap stays when it helps its endpoint and takes the other check's worst
-# slack neither lower nor below its margin.
+# A swap stays when it helps its endpoint, leaves its own check's total
+# negative slack no worse, and takes the other check's worst slack neither
+# lower nor below its margin.
 proc swap_along_paths { check margin other_margin } {
   if { $check eq "setup" } {
     set delay max
@@ -164,11 +170,14 @@ proc swap_along_paths { check margin other_margin } {
         continue
       }
       set end_before [get_property $end_pin $property]
+      set total_before [sta::total_negative_slack -$delay]
       set other_before [sta::worst_slack -$other]
       replace_cell $cell [lindex [get_lib_cells */$target] 0]
       set end_after [get_property $end_pin $property]
+      set total_after [sta::total_negative_slack -$delay]
       set other_after [sta::worst_slack -$other]
-      if { $end_after > $end_before && $other_after >= min($other_before, $other_margin) } {
+      if { $end_after > $end_before && $total_after >= $total_before
+           && $other_after >= min($other_before, $other_margin) } {
         puts [format "%s swap %s %s to %s: %s %.2f to %.2f ps" $check $cell_name $master $target $end_name $end_before $end_after]
         incr swapped
       } else {
@@ -184,6 +193,88 @@ proc swap_along_paths { check margin other_margin } {
 
 set setup_margin 5
 set hold_margin 5
+
+# Macro clock lead
+# The plan puts the macro clock pins about 80 ps ahead of the clk registers.
+# Routed, the repeaters on the long feeds to the outer ways came out slower
+# than the tree builder's estimate, and the lead fell to 54 ps (route-3). The
+# buffers of each macro's own branch, delay cells first, move to the next
+# faster flavour while that macro arrives less than 80 ps ahead, and a swap
+# stays only if setup and hold keep their margins. The shared root buffer is
+# left alone, since it would move every macro at once.
+source [file join [file dirname [file normalize [info script]]] clock_arrivals.tcl]
+set macro_lead 80.0
+set register_mean [lindex [arrival_spread [register_clock_pins clk]] 1]
+proc branch_order { name } {
+  if { [string match *_delay_* $name] } {
+    return 0
+  }
+  if { [string match *_feed_* $name] } {
+    return 1
+  }
+  return 2
+}
+
+# Buffers from a clock pin back to the clock port
+proc clock_buffers_before { pin } {
+  set names {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getIoType] eq "OUTPUT" } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      break
+    }
+    lappend names [$inst getName]
+    set net [$input getNet]
+  }
+  return $names
+}
+
+set lead_swaps 0
+foreach pin [macro_clock_pins] {
+  set branch {}
+  foreach name [clock_buffers_before $pin] {
+    if { [string match clk_macro_* $name] && $name ne "clk_macro_root" } {
+      lappend branch [list [branch_order $name] $name]
+    }
+  }
+  foreach entry [lsort -index 0 -integer [lsort -index 1 $branch]] {
+    if { $register_mean - [pin_late_arrival $pin] >= $macro_lead } {
+      break
+    }
+    set cell [get_cells [lindex $entry 1]]
+    set master [get_property $cell ref_name]
+    set target [faster_flavour $master]
+    if { $target eq "" || [llength [get_lib_cells -quiet */$target]] == 0 } {
+      continue
+    }
+    set setup_before [sta::worst_slack -max]
+    set hold_before [sta::worst_slack -min]
+    set arrival_before [pin_late_arrival $pin]
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    if { [sta::worst_slack -max] >= min($setup_before, $setup_margin)
+         && [sta::worst_slack -min] >= min($hold_before, $hold_margin) } {
+      puts [format "lead swap %s %s to %s: %s %.1f to %.1f ps" [lindex $entry 1] $master $target \
+        [get_full_name $pin] $arrival_before [pin_late_arrival $pin]]
+      incr lead_swaps
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+  }
+}
+puts "lead swaps: $lead_swaps"
+tee -file $report -append { report_clock_arrivals }
+
 swap_along_paths setup $setup_margin $hold_margin
 swap_along_paths hold $hold_margin $setup_margin
 tee -file $report -append { report_eco_state "after the swaps" }
