@@ -90,6 +90,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 4 (2 shorts, 2 spacing)
      - -
+   * - eco-1
+     - d37a205
+     - ECO stage again on route-3's routing (macro clock lead and hold swaps), fill, GDS and whole sign-off; see record
+     - +6.8
+     - 0
+     - +4.59 (FF)
+     - 0
+     - 4 (2 shorts, 2 spacing)
+     - -
    * - cts-2
      - 074e739
      - clock tree with macro-feed repeaters and delay cells for hold, global routing (variant clk2)
@@ -173,6 +182,7 @@ Records
    trial-6
    route-2
    route-3
+   eco-1
    cts-2
    cts-1
    route-1
