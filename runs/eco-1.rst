@@ -111,16 +111,29 @@ IR drop VDD / VSS           0.74% / 0.86%       0.74% / 0.86%       0.75% / 0.86
 The router's markers
 --------------------
 
-The four markers are the router's, not the ECO's, so they need the router again. A scratch session read the ECO
-database, removed the fillers, destroyed the wires of the five signal nets on the markers and ran
-``detailed_route`` with the route stage's settings at four threads. The router read the existing wires and the
-stored guides (625,706), and its first pass over the whole die kept them::
+The four markers are the router's, not the ECO's, so they need the router again. A third session of the ECO stage
+was tried: it read the ECO database, removed the fillers, took the nets named in the route stage's marker report
+(``net14128``, ``_21657_``, ``_44430_``, ``_44769_``, ``net14511``), destroyed their wires, and ran
+``detailed_route`` with the route stage's settings (six passes) at twelve threads. The router read the existing
+wires and the 625,706 stored guides and kept the total wire length at 555,347 um, but its own first pass over the
+whole die left violations that the next passes did not clear::
 
-   [INFO DRT-0199]   Number of violations = 283.
-   Viol/Layer          M1     M2     M3     V3     M4
-   Metal Spacing       74    157      6      0      0
-   Short                0      3     11      1      5
-   [INFO DRT-0267] cpu time = 04:04:02, elapsed time = 01:02:48, memory = 24629.98 (MB), peak = 25657.91 (MB)
+   pass   minutes   violations after it
+   0      29.0      283   (M1 spacing 74, M2 spacing 157, shorts 20, ...)
+   1      29.0      234   (M1 spacing 74, M2 spacing 156, M3 2, short 1, ...)
+   2       8.0      232   (M1 spacing 74, M2 spacing 156, M3 1, short 1)
 
-with the total wire length unchanged at 555,351 um. The second pass was 20% through after a quarter of an hour
-when the session was stopped, to run the reroute as a step of the ECO stage at twelve threads instead.
+   [INFO DRT-0267] cpu time = 04:37:25, elapsed time = 00:28:57, memory = 26105.42 (MB), peak = 29094.45 (MB)
+
+A scratch run of the same session at four threads on the database of commit 4776068 gave the same 283 after its
+first pass, so the new swaps are not the cause. The M1 and M2 spacing markers appeared in regions where no wire
+had been destroyed and stayed at 74 and 156 through two passes, which points at the router's treatment of the
+wires that it read back, its patches most likely, and not at the five nets. That was not settled. With 232
+markers against the 4 it set out to remove, the run was stopped in its third pass, the step was taken out of the
+stage again, and the database of commit d37a205 stands. The router's four markers remain open under routing and
+LVS in signoff/pending.
+
+Static drop on VSS at the workload's activity (``make ir-map`` on this run's sign-off), worst at the mirror
+macros in the north-east corner:
+
+.. image:: images/eco-1_vss.png

@@ -59,14 +59,15 @@ routing on M2 to M7, a metal-free ECO stage, fill and the GDS. The outline at 54
 On the routed layout of `eco-1`, sign-off passes the bench and gate-level simulation, coverage and mutants,
 equivalence, crossings, placement, macros, grid, power and static IR drop, corners, parasitics, clocks, SDC,
 constraint and exception checks, setup and hold at both corners in both modes, slew and capacitance, and DRC.
-The hand-off views (`make handoff`) and the virus-load IR map (`make ir-map`) were written from the `route-2`
-layout and have not been written again.
+The hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order) and the
+virus-load IR map (`make ir-map`) were written from the `eco-1` layout and its sign-off run.
 
 The ECO stage (`make eco`, flow/eco.tcl) changes no wire. It extracts the routed database in a session of its own,
 with the kit's via resistances, and then swaps cells between threshold-voltage flavours of one cell: the buffers of
 each macro's own clock branch toward the faster flavour until the macro is 80 ps ahead of the registers, then the
 cells and launching flops of paths within 5 ps of a setup or hold miss, each swap kept only if setup and hold keep
-their margins (runs/eco-1.rst).
+their margins (runs/eco-1.rst). A third step that rerouted the five nets on the router's markers left 232 new
+markers after three of its six passes and was taken out again.
 
 Open (signoff/pending holds each with its figure):
 
