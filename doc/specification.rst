@@ -398,7 +398,9 @@ The SDC is then read again with propagated clocks, so that the port delays count
 arrival, and setup and hold are repaired at both corners. Hold repair may use the kit's delay cells (HB1xp67
 to HB4xp67), which take the place of about 1.7 buffers each on the scan paths. Global routing repairs again
 with its own parasitics, aiming 35 ps past setup and 20% under the slew limit, because extraction reads worse
-than the global-route estimate by about that much. scripts/clock_report.tcl measures insertion delay,
+than the global-route estimate by about that much. The long macro feeds read slower once routed, so the ECO
+stage measures the lead again on the extracted layout and moves the buffers of each macro's own branch to the
+faster flavour until that macro leads by 80 ps, which needs no new wire. scripts/clock_report.tcl measures insertion delay,
 skew and the macro lead on any database after the tree.
 
 Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its
