@@ -128,9 +128,25 @@ whole die left violations that the next passes did not clear::
 A scratch run of the same session at four threads on the database of commit 4776068 gave the same 283 after its
 first pass, so the new swaps are not the cause. The M1 and M2 spacing markers appeared in regions where no wire
 had been destroyed and stayed at 74 and 156 through two passes, which points at the router's treatment of the
-wires that it read back, its patches most likely, and not at the five nets. That was not settled. With 232
+wires that it read back, its patches most likely, and not at the five nets. With 232
 markers against the 4 it set out to remove, the run was stopped in its third pass, the step was taken out of the
-stage again, and the database of commit d37a205 stands. The router's four markers remain open under routing and
+stage again, and the database of commit d37a205 stands.
+
+A second scratch run, with the routing layers set as at global routing and a marker report after each pass,
+settled the cause. It gave the same counts (283 after the first pass, 234 after the second), so the layers were
+not it, and the report puts 232 of the 234 markers on M1 and M2 spacing between clock nets and their neighbours::
+
+   violation type: Metal Spacing
+      srcs: net:delaynet_10_clk net:VSS
+      bbox = (112.3380, 104.7690) - (112.3740, 104.7870) on Layer M1
+
+   92  clknet_N_u_snoop.g_queue[N].entry_clk       23  delaynet_N_clk
+   30  u_snoop.g_queue[N].entry_clk                20  clknet_N_u_fetch_queue.g_entry[N].block_clk
+   23  u_fetch_queue.g_entry[N].block_clk          10  clknet_N_u_miss.g_entry[N].g_half[N].half_clk
+
+These are the clock nets that carry the tree builder's non-default rule of double spacing. Read back from the
+database, their wires break that rule next to cell pins, where the first route had kept the kit's own spacing,
+and sign-off's routing check holds such nets to the kit's spacing as well. The router's four markers remain open under routing and
 LVS in signoff/pending.
 
 Static drop on VSS at the workload's activity (``make ir-map`` on this run's sign-off), worst at the mirror
