@@ -35,7 +35,7 @@ GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl)
 GLOBAL_ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/global_route_pre.tcl)
 ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/detail_route_pre.tcl)
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_arrivals.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_arrivals.tcl eco_reroute.tcl)
 FINAL_INPUTS =
 
 # Hash of a list of files (their names within the checkout and their
@@ -128,7 +128,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-*
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_STEP=swap $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
+	cp $(FLOW_RESULTS)/5_4_eco_rerouted.odb $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 $(FINAL_STAMP): | $(ECO_STAMP)
