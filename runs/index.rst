@@ -90,6 +90,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 4 (2 shorts, 2 spacing)
      - -
+   * - eco-2
+     - f22c09c
+     - ECO stage with the reroute of the router's marker nets, fill, GDS and whole sign-off: SIGNOFF PASS; see record
+     - +6.7
+     - 0
+     - +4.68 (FF)
+     - 0
+     - 0
+     - -
    * - eco-1
      - d37a205
      - ECO stage again on route-3's routing (macro clock lead and hold swaps), fill, GDS and whole sign-off; see record
@@ -183,6 +192,7 @@ Records
    route-2
    route-3
    eco-1
+   eco-2
    cts-2
    cts-1
    route-1

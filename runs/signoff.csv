@@ -11,10 +11,10 @@ omolon_l1i,core_area_um2,38996
 omolon_l1i,die_area_um2,40739.1
 omolon_l1i,excepted_endpoints,0
 omolon_l1i,exceptions,2
-omolon_l1i,hold_slack_ns,0.004585
+omolon_l1i,hold_slack_ns,0.004676
 omolon_l1i,period_ns,1.176
-omolon_l1i,power_mw,63.0792
-omolon_l1i,setup_slack_ns,0.006777
+omolon_l1i,power_mw,63.0793
+omolon_l1i,setup_slack_ns,0.006667
 omolon_l1i,synth_cells,50877
 omolon_l1i,timed_endpoints,34808
-omolon_l1i,wire_length_um,555349
+omolon_l1i,wire_length_um,555348
