@@ -9,8 +9,9 @@ acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, wi
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
 is routed and streamed to GDS (run `route-3`, with the ECO stage of run `eco-2`), and the installed `signoff`
 command gives it SIGNOFF PASS: setup and hold meet in both modes at both corners, routing, DRC and LVS pass, and
-static IR drop meets its limit with room to spare. One of the project's own checks still fails: utilization in
-the final layout is 57.1% against the 54% at which the outline was fixed (below).
+static IR drop meets its limit with room to spare. One of the project's own checks still fails, so the design is
+not yet signed off in full: utilization in the final layout is 57.1% against the 54% at which the outline was
+fixed (below).
 
 ![Base variant routed and filled, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -64,8 +65,9 @@ capacitance, routing, DRC and LVS.
 The hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order) and the
 virus-load IR map (`make ir-map`) are written from this layout and its sign-off run.
 
-The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the routed database in a session of its own,
-with the kit's via resistances, and then swaps cells between threshold-voltage flavours of one cell: the buffers of
+The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the
+routed database in a session of its own, with the kit's via resistances, and then swaps cells between
+threshold-voltage flavours of one cell: the buffers of
 each macro's own clock branch toward the faster flavour until the macro is 80 ps ahead of the registers, then the
 cells and launching flops of paths within 5 ps of a setup or hold miss, each swap kept only if setup and hold keep
 their margins (runs/eco-1.rst). These swaps change no wire. The last session destroys the wires of the nets on
