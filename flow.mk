@@ -32,7 +32,7 @@ SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/set_rc.t
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl macro_halos.tcl place_pins.tcl pin_order.txt \
   pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl scan_reorder.tcl)
 GLOBAL_ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/global_route_pre.tcl)
 ROUTE_INPUTS = $(wildcard $(FLOW_ROOT)/flow/detail_route_pre.tcl)
 ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl clock_arrivals.tcl eco_reroute.tcl)

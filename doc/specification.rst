@@ -422,6 +422,13 @@ on clk (scan_in[6:0] to scan_out[6:0]) and one holding all the cfg_clk flops (sc
 chain crosses a clock domain. The ASAP7 scan flop has only an inverted output, so every chain inverts at each
 flop.
 
+Once the clock tree is built, each chain keeps its flops and its ends but is put in a new order, a depth-first
+walk of the clock tree over its flops that goes on each time to the nearest branch. Neighbours on a chain then
+share as much of their clock path as they can. In the placement order most neighbours sat under different
+clock gates (the fetch-queue entries interleave bit by bit), and the 5% derates on the clock paths past their
+common point made hold repair at the tree insert 5,955 delay cells, 5,660 of them on scan inputs. In the tree
+order it inserts 1,014, and the chains' link length grows from 17 to 46 mm (run cts-3).
+
 Floorplan
 ---------
 

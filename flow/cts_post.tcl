@@ -330,6 +330,9 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals
 
+# Scan order by clock tree
+source [file join [file dirname [file normalize [info script]]] scan_reorder.tcl]
+
 # Scan inputs
 # The chains run straight from the scan_in ports, and hold repair leaves a
 # port's own net alone, so each scan input gets a port buffer first.
