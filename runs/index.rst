@@ -99,6 +99,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - -
+   * - route-4
+     - edb2285
+     - detailed routing from cts-3, ECO stage (reroute stopped on DRT-1231), fill, GDS and whole sign-off: SIGNOFF OPEN (slew); see record
+     - +10.7
+     - 0
+     - +5.42
+     - 0
+     - 1 (M3 spacing, clock net to VDD)
+     - 7,492
+   * - cts-3
+     - 6d9e1b9
+     - clock tree with the scan chains reordered by clock tree, global routing (variant reorder); 55.8% utilization
+     - +1.5
+     - 0
+     - met
+     - 0
+     - -
+     - -
    * - eco-1
      - d37a205
      - ECO stage again on route-3's routing (macro clock lead and hold swaps), fill, GDS and whole sign-off; see record

@@ -7,47 +7,48 @@ credited snoop channel and a mirror of its tags: a snoop invalidates the line an
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
-is routed and streamed to GDS (run `route-3`, with the ECO stage of run `eco-2`), and the installed `signoff`
-command gives it SIGNOFF PASS: setup and hold meet in both modes at both corners, routing, DRC and LVS pass, and
-static IR drop meets its limit with room to spare. One of the project's own checks still fails, so the design is
-not yet signed off in full: utilization in the final layout is 57.1% against the 54% at which the outline was
-fixed (below).
+is routed and streamed to GDS (run `route-4`), and every one of the project's own checks passes, utilization
+included. The installed `signoff` command gives SIGNOFF OPEN, so the design is not signed off: setup and hold
+meet in both modes at both corners, routing, DRC and LVS pass and static IR drop meets its limit with room to
+spare, but 14 load pins of one net are up to 27 ps over the 320 ps slew limit (below). The previous layout (run
+`eco-2`, scan chains in placement order) had SIGNOFF PASS but missed utilization at 57.1%.
 
-![Base variant routed and filled, 232.848 x 174.960 um](doc/images/routed.png)
+![Routed and filled layout of run route-4, 232.848 x 174.960 um](doc/images/routed.png)
 
-The picture is the base variant after detailed routing, the ECO stage and fill (run `route-3`), with the power grid
+The picture is the layout of run `route-4` after detailed routing, the ECO stage and fill, with the power grid
 hidden: the eight data macros stand in facing pairs along the south edge, the tag and predecode macros above their
 middle, the mirror macros in the north-east corner, the fetch, refill, miss and snoop pins along the north edge, and
-the AXI4-Lite, control and test pins on the west edge. The ECO of `eco-2` changed cell flavours and rerouted five
-nets, which does not show at this scale.
+the AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
-Sign-off figures are from the whole run on the routed layout of `route-3` after the ECO stage of commit f22c09c
-(run `eco-2`; runs/signoff.csv is its record). That run built the ECO and final stages with `make eco` and
-`make final` and then ran scripts/signoff.sh, as `make signoff` does after the final stage; one uninterrupted
-`make signoff` from a clean checkout, about five hours, has not been run.
+Sign-off figures are from the whole run on the layout of commit edb2285, variant `reorder` (run `route-4`;
+runs/signoff.csv is its record). That run built the stages one by one from base's placed database with
+`make cts`, `global-route`, `route`, `eco` and `final`, and then ran scripts/signoff.sh, as `make signoff` does
+after the final stage. The ECO stage's last session was replaced by a copy made by hand (runs/route-4.rst). One
+uninterrupted `make signoff` from a clean checkout, about five hours, has not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `eco-2` |
+| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-4` |
 | snoop throughput | 1 lookup a cycle outside fill writes | 1000 lookups per kcycle | same |
 | hit latency | at most 4 cycles | 3 cycles (a join to a refill buffer: 4) | same, latency run and every run |
 | snoop acknowledge | at most 5 cycles | 3 cycles | same |
 | same-cycle squash | every matching entry, hit or miss | RTL assertion, never fired in 12 runs | same |
-| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% lines and branches; mutants pass (one survivor, below) | `eco-2` |
-| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 59,816 in the final layout | `base`, scripts/cell_count.py |
-| utilization | 54% at freeze | 54.0% placed; 57.1% in the final layout | `fq12v`, `base`, `eco-2`, scripts/outline.tcl, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% of cells | 13.6% in the final layout | `eco-2`, scripts/vt_share.py |
-| setup | closed in both modes at SS, with OCV | met in both modes at SS and FF, extracted: +6.7 ps worst | `eco-2` |
-| hold | closed at SS and FF | met in both modes at SS and FF, extracted: +4.7 ps worst, at FF | `eco-2` |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 90.7 ps ahead (spread 34.1 ps), clk skew 45.9 ps at 481.0 ps insertion, cfg_clk 9.0 ps ahead of clk | `eco-2`, scripts/clock_report.tcl |
-| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops; shift simulation passed through every chain on the final netlist | `eco-2`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
-| power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `eco-2` |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.86% VSS of 0.7 V at virus power (5.3 and 6.0 mV), fed at the 96 VDD and 84 VSS bump points; 0.94% and 1.08% at 1.25 times | `eco-2` |
-| routing | clean, M1 to M7 | no router marker after the ECO stage's reroute; signoff routing passes | `eco-2` |
-| DRC, LVS | clean | DRC passes on the 87 sampled windows (no rule beyond a stock block's); LVS passes | `eco-2` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: all 28 checks pass | `eco-2` |
+| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% lines and branches; mutants pass (one survivor, below) | `route-4` |
+| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 54,883 in the final layout | `base`, `route-4`, scripts/cell_count.py |
+| utilization | 54% at freeze | 54.0% placed; 55.8% in the final layout | `fq12v`, `base`, `route-4`, scripts/outline.tcl, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 14.7% in the final layout | `route-4`, scripts/vt_share.py |
+| setup | closed in both modes at SS, with OCV | met in both modes at SS and FF, extracted: +10.7 ps worst | `route-4` |
+| hold | closed at SS and FF | met in both modes at SS and FF, extracted: +5.4 ps worst | `route-4` |
+| slew | the kit's 320 ps limit | 14 load pins of net13391 over it, at up to 346.9 ps at FF and 337.2 ps at SS, extracted; open | `route-4` |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 90.9 ps ahead (spread 37.6 ps), clk skew 50.5 ps at 481.2 ps insertion, cfg_clk 2.9 ps ahead of clk | `route-4`, scripts/clock_report.tcl |
+| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-4`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
+| power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `route-4` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.78% VDD and 0.86% VSS of 0.7 V at virus power (5.5 and 6.0 mV), fed at the 96 VDD and 84 VSS bump points; 0.97% and 1.07% at 1.25 times | `route-4` |
+| routing | clean, M1 to M7 | signoff routing passes; the router's own report keeps one M3 spacing marker, between a clock net and VDD, which the ECO reroute could not clear | `route-4` |
+| DRC, LVS | clean | DRC passes on the 87 sampled windows (no rule beyond a stock block's); LVS passes | `route-4` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on the slew above | `route-4` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates.
 
@@ -55,15 +56,17 @@ Figures that rest on the typical-only fakeram views, or on the specification's m
 
 Closed: the specification and interface, two Murphi models (`make model`), the RTL of every unit at full size and
 twelve fetch-queue entries, frozen at commit d2ef5ff, the self-checking bench with twelve runs, constraints for both
-modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement, the
-clock tree with its early macro branch and balanced leaves, timing repair at both corners, global and detailed
-routing on M2 to M7, a metal-free ECO stage, fill and the GDS. The outline at 54% is measured on the frozen netlist.
-On the routed layout of `eco-2`, the signoff command passes every check: the bench and gate-level simulation,
+modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement and
+reordered by clock tree once the tree is built, the clock tree with its early macro branch and balanced leaves,
+timing repair at both corners, global and detailed routing on M2 to M7, a metal-free ECO stage, fill and the GDS.
+The outline at 54% is measured on the frozen netlist, and the final layout stays within 2% of it. On the routed
+layout of `route-4`, the signoff command passes every check but electrical: the bench and gate-level simulation,
 coverage and mutants, equivalence, crossings, placement, macros, grid, power and static IR drop, corners,
-parasitics, clocks, SDC, constraint and exception checks, setup and hold at both corners in both modes, slew and
-capacitance, routing, DRC and LVS.
+parasitics, clocks, SDC, constraint and exception checks, setup and hold at both corners in both modes, routing,
+DRC and LVS. Every own check passes on it.
 The hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order) and the
-virus-load IR map (`make ir-map`) are written from this layout and its sign-off run.
+virus-load IR map (`make ir-map`) were written from the layout of `eco-2`, and have not been written again from
+`route-4`.
 
 The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the
 routed database in a session of its own, with the kit's via resistances, and then swaps cells between
@@ -72,12 +75,16 @@ each macro's own clock branch toward the faster flavour until the macro is 80 ps
 cells and launching flops of paths within 5 ps of a setup or hold miss, each swap kept only if setup and hold keep
 their margins (runs/eco-1.rst). These swaps change no wire. The last session destroys the wires of the nets on
 the route stage's markers and runs the detailed router on the rest as drawn, with the clock nets' double-spacing
-rule lifted while it runs, and keeps the result only if fewer markers are left (runs/eco-2.rst).
+rule lifted while it runs, and keeps the result only if fewer markers are left (runs/eco-2.rst). If the router
+stops with an error, the swapped database stands with its markers (runs/route-4.rst).
 
 Open (signoff/pending holds each with its figure):
 
-* Utilization on the final layout is 57.1%, against 54% at placement: the tree, repair and hold cells add 10,290
-  cells to the 49,526 placed.
+* Slew: 14 load pins of net13391 (a BUFx10 driving 41 loads in the valid-bit logic) reach 346.9 ps at FF and
+  337.2 ps at SS against the kit's 320 ps, with extracted parasitics. The ECO stage has no slew step yet.
+* The ECO stage's reroute of the router's one marker net stopped on DRT-1231 (no access point at a flop's SE pin
+  about 24 um away), at 14 and at 12 threads, so the marker stands in the router's report. The signoff routing
+  check, which holds the clock nets to the kit's spacing, passes. The cause of the router's error is not known.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low.
