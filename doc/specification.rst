@@ -397,8 +397,9 @@ builder balances only registers and clock gates. After it, the script
 The SDC is then read again with propagated clocks, so that the port delays count from the mean register
 arrival, and setup and hold are repaired at both corners. Hold repair may use the kit's delay cells (HB1xp67
 to HB4xp67), which take the place of about 1.7 buffers each on the scan paths. Global routing repairs again
-with its own parasitics, aiming 35 ps past setup and 20% under the slew limit, because extraction reads worse
-than the global-route estimate by about that much. The long macro feeds read slower once routed, so the ECO
+with its own parasitics, aiming 35 ps past setup and 30% under the slew limit, because extraction reads setup on
+the squash paths about 35 ps worse than the global-route estimate, and the slew of one load pin in a thousand up
+to 37% higher (runs route-2 and route-4). The long macro feeds read slower once routed, so the ECO
 stage measures the lead again on the extracted layout and moves the buffers of each macro's own branch to the
 faster flavour until that macro leads by 80 ps, which needs no new wire. scripts/clock_report.tcl measures insertion delay,
 skew and the macro lead on any database after the tree.
