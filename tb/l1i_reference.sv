@@ -533,6 +533,15 @@ package l1i_reference;
       end
     endfunction
 
+    // fetch_req_ready in a cycle already sampled
+    function bit ready_high(longint cycle);
+      if (ready_low_from >= 0 && cycle >= ready_low_from) return 0;
+      foreach (ready_low_first[index]) begin
+        if (cycle >= ready_low_first[index] && cycle < ready_low_end[index]) return 0;
+      end
+      return 1;
+    endfunction
+
     // The line counts as filled once a stretch of ready low that began after its second beat has ended by
     // the given cycle. A stretch followed by another after one cycle high may be an earlier fill, with this
     // line's fill waiting behind it, and a stretch that began before the beat may or may not hold the fill.

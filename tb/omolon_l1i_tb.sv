@@ -113,6 +113,8 @@ module omolon_l1i_tb;
   int front_end_valid_percent = 100;
   bit front_end_refetch = 0;
   bit flush_next = 0;
+  bit flush_last = 0;
+  bit flush_ready_check = 0;
 
   typedef struct {
     bit active;
@@ -489,6 +491,9 @@ module omolon_l1i_tb;
         if (fetch_rsp_retry && front_end_refetch) front_end_queue.push_back(fetch_rsp_addr);
       end
       if (fetch_flush) model.flush();
+      // With no fill, a flush leaves at most one request queued
+      if (flush_ready_check && flush_last && !fetch_req_ready) fail("fetch_req_ready low in the cycle after a flush");
+      flush_last = fetch_flush;
       if (fetch_req_valid && fetch_req_ready) begin
         if (cycle == core_first_cycle) first_cycle_fetches++;
         model.take(fetch_req_addr);
@@ -1088,11 +1093,15 @@ module omolon_l1i_tb;
 
   task automatic test_flush();
     line_t lines [$];
+    longint start;
     for (int index = 0; index < 12; index++) lines.push_back(make_line(700 + index, 40 + index % 3));
     foreach (lines[index]) fetch(block_of(lines[index], 0));
     drain();
 
-    // Streaming hits with flushes
+    // Streaming hits with flushes. No fill runs among them, so fetch_req_ready must be high in the cycle after
+    // each flush.
+    start = cycle;
+    flush_ready_check = 1;
     for (int step = 0; step < 1500; step++) begin
       @(negedge clk);
       if (front_end_queue.size() < 3) fetch(block_of(lines[random_below(8)], chance(50)));
@@ -1100,6 +1109,8 @@ module omolon_l1i_tb;
       if (step % 300 == 299) front_end_valid_percent = 50 + random_below(51);
     end
     drain();
+    flush_ready_check = 0;
+    if (miss_cycle >= start) fail("a miss among the streaming hits, so ready after a flush may have met a fill");
     front_end_valid_percent = 100;
 
     // Flush while misses are outstanding, then fetch the line again
@@ -1474,7 +1485,68 @@ module omolon_l1i_tb;
     if (lost_lookups > fills_seen) begin
       fail($sformatf("%0d snoop lookups lost to %0d fills, at most one per fill", lost_lookups, fills_seen));
     end
+
+    // Squash before a fill, and queued snoops
+    squash_before_fill();
+    queued_snoops();
     check_counters();
+  endtask
+
+  // A miss into a full set, and a snoop to it resolving from one cycle before to two after the second beat.
+  // The beat is stored in the cycle after the pins, and ready high means that no fill waits or runs, so such
+  // a snoop comes before the fill and every way stays valid.
+  task automatic squash_before_fill();
+    bit kept [int];
+    for (int round = 0; round < 4; round++) begin
+      line_t residents [4];
+      line_t incoming;
+      longint missed;
+      longint beat;
+      longint resolved;
+      default_l2();
+      resynchronize();
+      for (int way = 0; way < 4; way++) begin
+        residents[way] = make_line(1950 + way, 37);
+        serial_fetch(block_of(residents[way], 0));
+      end
+      incoming = make_line(1960 + round, 37);
+      fixed_l2(1000, 1);
+      fetch(block_of(incoming, round[0]));
+      wait_miss(cycle, missed);
+      beat = missed + 12;
+      schedule_beats(incoming, beat - 2, beat);
+      until_cycle(beat + round - 5);
+      store(incoming);
+      wait_acknowledges();
+      drain(4);
+      resolved = model.snoops[model.snoops.size() - 1].acked - 1;
+      if (resolved <= second_beat_of[missed] + 2 && model.ready_high(resolved)) begin
+        kept[int'(resolved - second_beat_of[missed])] = 1;
+        for (int way = 0; way < 4; way++) serial_fetch(block_of(residents[way], 1));
+      end
+    end
+    require_offsets("squash before the fill, resolved after the second beat", kept, -1, 2);
+    default_l2();
+  endtask
+
+  // Snoops to held lines, one a cycle, queued more than one deep behind fill cycle 4 of six fills, and then
+  // every line fetched again
+  task automatic queued_snoops();
+    snoop_t last;
+    resynchronize();
+    fixed_l2(1, 1);
+    for (int index = 0; index < 64; index++) fetch(block_of(make_line(2800 + index, index), 0));
+    drain();
+    for (int index = 0; index < 6; index++) fetch(block_of(make_line(2900 + index, 64 + index), 0));
+    for (int index = 0; index < 64; index++) store(make_line(2800 + index, index));
+    wait_acknowledges();
+    last = model.snoops[model.snoops.size() - 1];
+    if (last.acked - last.sent < 5) begin
+      fail($sformatf("last queued snoop acknowledged in s+%0d, so the queue never held two", last.acked - last.sent));
+    end
+    for (int index = 0; index < 64; index++) fetch(block_of(make_line(2800 + index, index), 1));
+    drain();
+    default_l2();
   endtask
 
   // Requests that meet a line whose beats are arriving
@@ -1538,6 +1610,35 @@ module omolon_l1i_tb;
       drain(2);
     end
     drain();
+
+    // Miss id reused behind an older miss. A request served by its critical beat waits behind the older miss
+    // while its miss id serves a third line. Five requests a round, against a queue of 12, put it into every
+    // queue entry in turn.
+    fetch(block_of(make_line(2700, 60), 0));
+    drain();
+    fixed_l2(3, 2);
+    for (int round = 0; round < 12; round++) begin
+      line_t older;
+      line_t served;
+      line_t third;
+      longint missed;
+      older = make_line(2710 + round, 61);
+      served = make_line(2730 + round, 62);
+      third = make_line(2750 + round, 63);
+      fetch(block_of(make_line(2700, 60), 0));
+      fetch(block_of(make_line(2700, 60), 1));
+      fetch(block_of(older, 0));
+      fetch(block_of(served, round[0]));
+      fetch(block_of(third, !round[0]));
+      wait_miss(cycle, missed);
+      schedule_beats(older, missed + 60, missed + 62);
+      drain(4);
+      if (model.misses[third][$].taken > first_beat_of[missed]) begin
+        fail($sformatf("miss of %h taken in cycle %0d, after the older miss's first beat", third,
+                       model.misses[third][$].taken));
+      end
+    end
+    default_l2();
   endtask
 
   // Predecode
