@@ -204,6 +204,9 @@ Records
 
 .. toctree::
 
+   mutants-1
+   route-4
+   cts-3
    trial-1
    trial-4
    trial-6
