@@ -277,6 +277,45 @@ tee -file $report -append { report_clock_arrivals }
 
 swap_along_paths setup $setup_margin $hold_margin
 swap_along_paths hold $hold_margin $setup_margin
+
+# Capturing flops
+# A hold miss from a scan input port has only the port's own buffers to slow,
+# and route-5 left one 1 ps short with all of them at the slowest flavour.
+# The capturing flop's flavour moves its hold time, so each other flavour of
+# that flop is tried and the best one that passes the same test stays.
+set capture_swaps 0
+foreach end_name [endpoints_within min $hold_margin] {
+  set end_pin [get_pins $end_name]
+  set cell [get_cells -of_objects $end_pin]
+  set master [get_property $cell ref_name]
+  if { ![regexp {^(SDF|DFF)} $master] } {
+    continue
+  }
+  set end_before [get_property $end_pin slack_min]
+  set total_before [sta::total_negative_slack -min]
+  set setup_before [sta::worst_slack -max]
+  set best $master
+  set best_slack $end_before
+  foreach target [list [faster_flavour $master] [slower_flavour $master]] {
+    if { $target eq "" || [llength [get_lib_cells -quiet */$target]] == 0 } {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    set end_after [get_property $end_pin slack_min]
+    if { $end_after > $best_slack && [sta::total_negative_slack -min] >= $total_before
+         && [sta::worst_slack -max] >= min($setup_before, $setup_margin) } {
+      set best $target
+      set best_slack $end_after
+    }
+  }
+  replace_cell $cell [lindex [get_lib_cells */$best] 0]
+  if { $best ne $master } {
+    puts [format "capture swap %s %s to %s: %s %.2f to %.2f ps" [get_full_name $cell] $master $best $end_name $end_before $best_slack]
+    incr capture_swaps
+  }
+}
+puts "capture swaps: $capture_swaps"
+
 tee -file $report -append { report_eco_state "after the swaps" }
 
 # The swaps must leave every wire in place.
