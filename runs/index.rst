@@ -108,6 +108,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 1 (M3 spacing, clock net to VDD)
      - 7,492
+   * - route-5
+     - 3633374
+     - make signoff from an empty build folder: synthesis to GDS, ECO stage with the capture-flop swap, whole sign-off: SIGNOFF PASS; see record
+     - +7.6
+     - 0
+     - +1.84 (FF)
+     - 0
+     - 0
+     - 7,512
    * - cts-3
      - 6d9e1b9
      - clock tree with the scan chains reordered by clock tree, global routing (variant reorder); 55.8% utilization
@@ -204,6 +213,7 @@ Records
 
 .. toctree::
 
+   route-5
    mutants-1
    route-4
    cts-3
