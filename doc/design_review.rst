@@ -99,29 +99,31 @@ listed under Runs.
      - high
      - Interleaved VDD and VSS straps of the widest legal width on M8 and M9 over the whole die, every M9 strap
        under a pad fed, and an IR estimate before the outline is frozen.
-     - placed trial IR estimate (run ir-1), then signoff ir on the routed layout (runs route-2, route-3, eco-1, eco-2 and route-4)
+     - placed trial IR estimate (run ir-1), then signoff ir on the routed layout (runs route-2, route-3, eco-1, eco-2, route-4 and route-5)
      - met: 0.75% VDD and 0.86% VSS at virus power against 2.4% (0.94% and 1.08% at 1.25 times, eco-1), and
-       0.78% and 0.86% on the reordered layout (route-4); the placed estimates at an activity-0.5 guess had read 3.0% and 3.5%
+       0.78% and 0.86% on the reordered layout (route-4), 0.77% and 0.86% from a clean make signoff (route-5); the
+       placed estimates at an activity-0.5 guess had read 3.0% and 3.5%
    * - R12
      - The budget counted 1,141 ps as usable, leaving out derates, flip-flop setup and the early macro clock, and
        took the refill pins to be 150 um from way 0 instead of up to 280 um.
      - medium
      - The budget is given per endpoint (about 1,100 ps at a register, 950 ps at a macro input), and the R1 and fill
        paths are estimated from the floorplan.
-     - placed trial timing, worst paths by group (run trial-3), then signoff slack (runs route-2, route-3, eco-1, eco-2 and route-4)
+     - placed trial timing, worst paths by group (run trial-3), then signoff slack (runs route-2, route-3, eco-1, eco-2, route-4 and route-5)
      - WNS -2.5 ps after placement; on the routed layout setup missed by 34.1 ps on the squash compare into the
        fetch response register (route-2), and meets at both corners with +6.8 ps at SS after the next clock tree
        and the ECO stage's VT swaps (route-3); hold, which missed by 4.05 ps at FF there, meets with +4.6 ps once the
        ECO stage also swapped the macro clock branch and launching flops (eco-1), and +4.7 ps after its reroute
-       (eco-2); +10.7 ps setup and +5.4 ps hold on the reordered layout (route-4); met
+       (eco-2); +10.7 ps setup and +5.4 ps hold on the reordered layout (route-4); +7.6 ps setup and +1.8 ps hold
+       from a clean make signoff, with SIGNOFF PASS (route-5); met
    * - R13
      - Each fakeram's Liberty view gives about 2.4 mW, so the 128x64 macros' added power comes out negative, which
        sign-off rejects.
      - low
      - Add the specification's figure less Liberty's, or the smallest positive value where Liberty gives more, and
        mark the macro power as an estimate.
-     - signoff power (runs route-2, route-3, eco-1, eco-2 and route-4)
-     - passed: 63.1 mW with these macro figures (eco-2, route-4), marked as an estimate
+     - signoff power (runs route-2, route-3, eco-1, eco-2, route-4 and route-5)
+     - passed: 63.1 mW with these macro figures (eco-2, route-4, route-5), marked as an estimate
    * - R14
      - With the mirror macros at the east end of the data row, the row grows to 210 um and leaves under 10 um of
        margin in a 220 um core.
@@ -248,5 +250,5 @@ of commit 557b7c2, which have not changed since.
      - Each of the 22 bad variants is caught with its expected message; the longest takes 129 s.
 
 R14 rests on the placed trials (runs trial-3 and trial-6); R11, R12 and R13 were judged again by the whole
-sign-off of the routed layout (runs route-2, route-3, eco-1, eco-2 and route-4). R13's macro powers are set in the sign-off configuration from
-Liberty's 2.43 mW a macro, read with report_power on the placed database.
+sign-off of the routed layout (runs route-2, route-3, eco-1, eco-2, route-4 and route-5). R13's macro powers are
+set in the sign-off configuration from Liberty's 2.43 mW a macro, read with report_power on the placed database.

@@ -401,8 +401,10 @@ with its own parasitics, aiming 35 ps past setup and 30% under the slew limit, b
 the squash paths about 35 ps worse than the global-route estimate, and the slew of one load pin in a thousand up
 to 37% higher (runs route-2 and route-4). The long macro feeds read slower once routed, so the ECO
 stage measures the lead again on the extracted layout and moves the buffers of each macro's own branch to the
-faster flavour until that macro leads by 80 ps, which needs no new wire. scripts/clock_report.tcl measures insertion delay,
-skew and the macro lead on any database after the tree.
+faster flavour until that macro leads by 80 ps, which needs no new wire. It then moves the cells and launching
+flops of paths within 5 ps of a setup or hold miss between flavours, and for a hold miss that those moves leave,
+the capturing flop (run route-5). scripts/clock_report.tcl measures insertion delay, skew and the macro lead on
+any database after the tree.
 
 Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its
 pin and buffered to the control state. The raw pin also feeds the next state of the handshake registers of its

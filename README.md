@@ -6,51 +6,49 @@ cluster L2 as two 256-bit beats, critical beat first, and keeps itself coherent 
 credited snoop channel and a mirror of its tags: a snoop invalidates the line and squashes every in-flight fetch,
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
-fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. The block
-is routed and streamed to GDS (run `route-4`), and every one of the project's own checks passes, utilization
-included. The installed `signoff` command gives SIGNOFF OPEN, so the design is not signed off: setup and hold
-meet in both modes at both corners, routing, DRC and LVS pass and static IR drop meets its limit with room to
-spare, but 14 load pins of one net are up to 27 ps over the 320 ps slew limit (below). The previous layout (run
-`eco-2`, scan chains in placement order) had SIGNOFF PASS but missed utilization at 57.1%.
+fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. One
+`make signoff`, from an empty build folder on commit 3633374, built the block from the RTL to the GDS and then ran
+the installed `signoff` command and the project's own checks (run `route-5`). The signoff command gave SIGNOFF
+PASS, with 28 checks passed and six not applicable, and every own check passed.
 
-![Routed and filled layout of run route-4, 232.848 x 174.960 um](doc/images/routed.png)
+![Routed and filled layout of run route-5, 232.848 x 174.960 um](doc/images/routed.png)
 
-The picture is the layout of run `route-4` after detailed routing, the ECO stage and fill, with the power grid
-hidden: the eight data macros stand in facing pairs along the south edge, the tag and predecode macros above their
-middle, the mirror macros in the north-east corner, the fetch, refill, miss and snoop pins along the north edge, and
-the AXI4-Lite, control and test pins on the west edge.
+The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `route-5` after detailed routing,
+the ECO stage and fill, with the power grid hidden: the eight data macros stand in facing pairs along the south
+edge, the tag and predecode macros above their middle, the mirror macros in the north-east corner, the fetch,
+refill, miss and snoop pins along the north edge, and the AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
-Sign-off figures are from the whole run on the layout of commit edb2285, variant `reorder` (run `route-4`;
-runs/signoff.csv is its record). That run built the stages one by one from base's placed database with
-`make cts`, `global-route`, `route`, `eco` and `final`, and then ran scripts/signoff.sh, as `make signoff` does
-after the final stage. The ECO stage's last session was replaced by a copy made by hand (runs/route-4.rst). One
-uninterrupted `make signoff` from a clean checkout, about five hours, has not been run.
+Sign-off figures are from the whole run of `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`
+on commit 3633374, variant `base`, from an empty build folder (run `route-5`; runs/signoff.csv is its record).
+It took 4 hours 2 minutes to SIGNOFF PASS, 2 hours 9 minutes of it in detailed routing at 14 threads, and about
+ten minutes more for the own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-4` |
+| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-5` |
 | snoop throughput | 1 lookup a cycle outside fill writes | 1000 lookups per kcycle | same |
 | hit latency | at most 4 cycles | 3 cycles (a join to a refill buffer: 4) | same, latency run and every run |
 | snoop acknowledge | at most 5 cycles | 3 cycles | same |
 | same-cycle squash | every matching entry, hit or miss | RTL assertion, never fired in 12 runs | same |
-| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% lines and branches; mutants pass (one survivor, below) | `route-4` |
-| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 54,883 in the final layout | `base`, `route-4`, scripts/cell_count.py |
-| utilization | 54% at freeze | 54.0% placed; 55.8% in the final layout | `fq12v`, `base`, `route-4`, scripts/outline.tcl, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% of cells | 14.7% in the final layout | `route-4`, scripts/vt_share.py |
-| setup | closed in both modes at SS, with OCV | met in both modes at SS and FF, extracted: +10.7 ps worst | `route-4` |
-| hold | closed at SS and FF | met in both modes at SS and FF, extracted: +5.4 ps worst | `route-4` |
-| slew | the kit's 320 ps limit | 14 load pins of net13391 over it, at up to 346.9 ps at FF and 337.2 ps at SS, extracted; open | `route-4` |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 90.9 ps ahead (spread 37.6 ps), clk skew 50.5 ps at 481.2 ps insertion, cfg_clk 2.9 ps ahead of clk | `route-4`, scripts/clock_report.tcl |
-| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-4`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
-| power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `route-4` |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.78% VDD and 0.86% VSS of 0.7 V at virus power (5.5 and 6.0 mV), fed at the 96 VDD and 84 VSS bump points; 0.97% and 1.07% at 1.25 times | `route-4` |
-| routing | clean, M1 to M7 | signoff routing passes; the router's own report keeps one M3 spacing marker, between a clock net and VDD, which the ECO reroute could not clear | `route-4` |
-| DRC, LVS | clean | DRC passes on the 87 sampled windows (no rule beyond a stock block's); LVS passes | `route-4` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open on the slew above | `route-4` |
+| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% of 387 lines and 188 branches; 29 of 30 mutants and 20 of 20 in control logic caught (one survivor, below) | `route-5` |
+| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 55,015 in the final layout | `base`, `route-5`, scripts/cell_count.py |
+| utilization | 54% at freeze | 54.0% placed; 55.9% in the final layout | `base`, `route-5`, scripts/outline.tcl, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 14.8% in the final layout | `route-5`, scripts/vt_share.py |
+| setup | closed in both modes at SS, with OCV | met in both modes at SS, TT and FF, extracted: +7.6 ps worst (func, SS, fill_cycle register to a data macro's write data) | `route-5` |
+| hold | closed at SS and FF | met in both modes at SS, TT and FF, extracted: +1.8 ps worst (FF, scan_in[4] to the first flop of chain 4) | `route-5` |
+| slew | the kit's 320 ps limit | met at every corner in both modes, extracted: 298.2 ps worst (SS) | `route-5` |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 85.3 ps ahead (spread 33.4 ps), clk skew 50.3 ps at 482.1 ps insertion, cfg_clk 10.0 ps ahead of clk; clock slew 33.6 ps worst (TT) | `route-5`, scripts/clock_report.tcl, signoff clocks |
+| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-5`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
+| power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `route-5` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.77% VDD and 0.86% VSS of 0.7 V at virus power (5.42 and 6.02 mV), fed at the 96 VDD and 84 VSS bump points; 0.97% and 1.07% at 1.25 times | `route-5` |
+| routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-5` |
+| DRC, LVS | clean | DRC passes on the 87 windows of the default draw (no rule beyond a stock block's); LVS passes | `route-5` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `route-5` |
 
-Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates.
+Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates. The
+1.25 times figures scale the static drop linearly with the load.
 
 ## What is closed and open
 
@@ -58,36 +56,40 @@ Closed: the specification and interface, two Murphi models (`make model`), the R
 twelve fetch-queue entries, frozen at commit d2ef5ff, the self-checking bench with twelve runs, constraints for both
 modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement and
 reordered by clock tree once the tree is built, the clock tree with its early macro branch and balanced leaves,
-timing repair at both corners, global and detailed routing on M2 to M7, a metal-free ECO stage, fill and the GDS.
-The outline at 54% is measured on the frozen netlist, and the final layout stays within 2% of it. On the routed
-layout of `route-4`, the signoff command passes every check but electrical: the bench and gate-level simulation,
-coverage and mutants, equivalence, crossings, placement, macros, grid, power and static IR drop, corners,
-parasitics, clocks, SDC, constraint and exception checks, setup and hold at both corners in both modes, routing,
-DRC and LVS. Every own check passes on it.
-The hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order) and the
-virus-load IR map (`make ir-map`) were written from the layout of `eco-2`, and have not been written again from
-`route-4`.
+timing repair at both corners, global routing with its repair aimed 30% under the slew limit, detailed routing on
+M2 to M7, a metal-free ECO stage, fill and the GDS. The outline at 54% is measured on the frozen netlist, and the
+final layout stays within 2% of it. `make signoff` on an empty build folder builds all of it and signs it off:
+SIGNOFF PASS on the layout of `route-5`, and every own check passes on it. signoff/pending holds no row. The
+hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, each written in a session with
+only its corner loaded, SDCs and pin order) and the virus-load IR map (`make ir-map`) were written from the layout
+of `route-5`.
 
 The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the
 routed database in a session of its own, with the kit's via resistances, and then swaps cells between
-threshold-voltage flavours of one cell: the buffers of
-each macro's own clock branch toward the faster flavour until the macro is 80 ps ahead of the registers, then the
-cells and launching flops of paths within 5 ps of a setup or hold miss, each swap kept only if setup and hold keep
-their margins (runs/eco-1.rst). These swaps change no wire. The last session destroys the wires of the nets on
-the route stage's markers and runs the detailed router on the rest as drawn, with the clock nets' double-spacing
-rule lifted while it runs, and keeps the result only if fewer markers are left (runs/eco-2.rst). If the router
-stops with an error, the swapped database stands with its markers (runs/route-4.rst).
+threshold-voltage flavours of one cell: the buffers of each macro's own clock branch toward the faster flavour
+until the macro is 80 ps ahead of the registers, then the cells and launching flops of paths within 5 ps of a
+setup or hold miss, and last, for a hold miss that those swaps leave, the capturing flop. Each swap is kept only if
+setup and hold keep their margins (runs/eco-1.rst, runs/route-5.rst). These swaps change no wire. The last
+session destroys the wires of the nets on the route stage's markers and runs the detailed router on the rest as
+drawn, with the clock nets' double-spacing rule lifted while it runs, and keeps the result only if fewer markers
+are left (runs/eco-2.rst). If the router stops with an error, the swapped database stands with its markers
+(runs/route-4.rst).
 
-Open (signoff/pending holds each with its figure):
+Open, and left as they are:
 
-* Slew: 14 load pins of net13391 (a BUFx10 driving 41 loads in the valid-bit logic) reach 346.9 ps at FF and
-  337.2 ps at SS against the kit's 320 ps, with extracted parasitics. The ECO stage has no slew step yet.
-* The ECO stage's reroute of the router's one marker net stopped on DRT-1231 (no access point at a flop's SE pin
-  about 24 um away), at 14 and at 12 threads, so the marker stands in the router's report. The signoff routing
-  check, which holds the clock nets to the kit's spacing, passes. The cause of the router's error is not known.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
-  low.
+  low. A second draw (`--seed 2`, runs/mutants-1.rst) left one survivor, the copy of entry 2 of the fetch queue
+  on a flush, which no sequence at the ports reaches.
+* In route-4 the ECO stage's reroute of the router's one marker net stopped on DRT-1231 (no access point at a
+  flop's SE pin about 24 um away), at 14 and at 12 threads. In route-5 the router left no marker, so the reroute
+  had nothing to do; the cause of the error is not known, and the stage keeps the swapped database if it comes
+  back. With no marker, the reroute session prints that the reroute does not help, which is true but does not
+  say that nothing was rerouted.
+* Hold at FF keeps 1.8 ps on the scan-in path of chain 4 (scan_in[4] to its first flop), the least margin of
+  any endpoint. It rests on the locked input budget of the scan inputs.
+* The fakeram views are typical only, so macro timing, power and IR drop are estimates, and the signoff DRC
+  deck samples windows of the die rather than the whole.
 
 ## Layout of the repository
 
