@@ -1,9 +1,9 @@
-route-5: make signoff from a clean checkout, with the slew margin and the capture-flop swap
-=========================================================================================
+route-5: make signoff from an empty build folder, with the slew margin and the capture-flop swap
+================================================================================================
 
 route-4 left one item open, the slew of 14 load pins of net13391 (runs/route-4.rst). This run answers it at
-global routing, and it is also the first ``make signoff`` on a clean checkout of the repository, with an empty
-home folder and an empty build folder.
+global routing, and it is also the first ``make signoff`` that built every stage from an empty build folder in
+one command.
 
 How it ran
 ----------
@@ -140,7 +140,7 @@ dash is a figure that route-4's record does not give::
 
    figure                               route-4                      route-5
    setup, func SS                       +10.7 ps                     +7.6 ps (fill_cycle[3] to way 2 wd_in[37])
-   hold, func and shift FF              +5.4 ps                      +1.8 ps (scan_in[4] to half_block[258] SI)
+   hold, worst                          +5.4 ps                      +1.8 ps (FF, scan_in[4] to half_block[258] SI)
    hold, func SS                        -                            +18.7 ps (cfg_rst_n to cfg_reset_n)
    worst slew, extracted                346.9 ps (14 pins over)      298.2 ps at SS, 292.8 ps at FF (none over)
    clk port skew, SS                    -                            24.8 ps of 58.8 allowed
@@ -182,4 +182,14 @@ session with only its corner's libraries loaded; the fast model's clock-to-outpu
 456 ps across its load table, the slow model's 604 to 836 ps), both SDCs and the pin order into build/handoff/.
 ``make ir-map`` drew the drop maps from the signoff command's voltages: worst 5.422 mV on VDD and 6.019 mV on VSS.
 
-DRC2_SECTION
+Second DRC draw
+---------------
+
+``signoff run signoff/omolon_l1i.toml --only drc --seed 2 --out build/signoff-drc-2`` on the same GDS drew another
+87 of the 432 windows, which may overlap the default draw, in 952 s::
+
+   PASS  drc          3 of 3 items passed, 952 s
+           note: the deck ran on 87 of the die's 432 windows; --seed draws others
+           note: 99607 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The rest of the die's windows were not run.

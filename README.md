@@ -44,7 +44,7 @@ ten minutes more for the own checks.
 | power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `route-5` |
 | static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.77% VDD and 0.86% VSS of 0.7 V at virus power (5.42 and 6.02 mV), fed at the 96 VDD and 84 VSS bump points; 0.97% and 1.07% at 1.25 times | `route-5` |
 | routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-5` |
-| DRC, LVS | clean | DRC passes on the 87 windows of the default draw (no rule beyond a stock block's); LVS passes | `route-5` |
+| DRC, LVS | clean | DRC passes on the 87 windows of the default draw and on 87 of a second draw (`--seed 2`), of 432 (no rule beyond a stock block's); LVS passes | `route-5` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `route-5` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates. The
