@@ -115,3 +115,11 @@ max = 4
 [[goal]]
 figure = "bench_max_snoop_ack_cycles"
 max = 5
+
+# The outline fixed at RTL freeze: cells and macros at 54% of the core on the
+# frozen netlist give a die of 232.848 x 174.960 um (aspect 1.331). The band
+# admits that outline and the 233.280 um width that is nearest 54% exactly.
+[[goal]]
+figure = "die_area_um2"
+min = 40700
+max = 40820
