@@ -17,3 +17,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   $pin disconnect
 }
+
+# Tree builder options
+# The builder's dummy loads (1,028 buffers and inverters without a load in
+# route-5, 124.5 um2, 0.53 mW at the workload) evened out its leaf clusters.
+# The leaf balance in flow/cts_post.tcl evens the leaves again after it, and
+# without them the registers spread over 31 ps against 32 ps after that step,
+# with the macro lead at 72.0 ps against 74.6 ps (cts-4), so they are left out.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -buf_list $::env(CTS_BUF_LIST)]
