@@ -191,8 +191,15 @@ proc swap_along_paths { check margin other_margin } {
   puts "$check swaps: $swapped"
 }
 
-set setup_margin 5
-set hold_margin 5
+# Margins
+# The lead swaps below may spend setup and hold down to 5 ps, since the plan
+# asks for the lead. In route-5 they took setup from +14.7 to +7.6 ps, on a
+# path into way 2, whose clock had to move 43 ps earlier. The path swaps after
+# them then work on every path within 15 ps of setup and 10 ps of hold, so that
+# such a path gets faster flavours back.
+set lead_margin 5
+set setup_margin 15
+set hold_margin 10
 
 # Macro clock lead
 # The plan puts the macro clock pins about 80 ps ahead of the clk registers.
@@ -262,8 +269,8 @@ foreach pin [macro_clock_pins] {
     set hold_before [sta::worst_slack -min]
     set arrival_before [pin_late_arrival $pin]
     replace_cell $cell [lindex [get_lib_cells */$target] 0]
-    if { [sta::worst_slack -max] >= min($setup_before, $setup_margin)
-         && [sta::worst_slack -min] >= min($hold_before, $hold_margin) } {
+    if { [sta::worst_slack -max] >= min($setup_before, $lead_margin)
+         && [sta::worst_slack -min] >= min($hold_before, $lead_margin) } {
       puts [format "lead swap %s %s to %s: %s %.1f to %.1f ps" [lindex $entry 1] $master $target \
         [get_full_name $pin] $arrival_before [pin_late_arrival $pin]]
       incr lead_swaps
