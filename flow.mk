@@ -75,7 +75,7 @@ $(call flow_drop_stamp,route,5_route.odb)
 $(call flow_drop_stamp,eco,5_4_eco.odb)
 $(call flow_drop_stamp,final,6_final.gds)
 
-.PHONY: synth floorplan global-place place cts global-route route eco final ci-place check-floorplan power-sources place-report layout-image ir-estimate clock-report
+.PHONY: reroute-case synth floorplan global-place place cts global-route route eco final ci-place check-floorplan power-sources place-report layout-image ir-estimate clock-report
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -181,6 +181,27 @@ ir-estimate: $(PLACE_STAMP)
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -exit -no_init -threads $(FLOW_CORES) $(FLOW_ROOT)/flow/ir_estimate.tcl \
 	  | tee $(FLOW_WORK)/ir/$(FLOW_VARIANT)/ir_estimate.log
+
+# The ECO reroute session on a planted case: a copy of the routed block with
+# the wires of four nets taken out (tests/cases/reroute_planted.tcl)
+REROUTE_CASE := reroute_case
+REROUTE_RESULTS := $(FLOW_WORK)/results/asap7/omolon_l1i/$(REROUTE_CASE)
+REROUTE_REPORTS := $(FLOW_WORK)/reports/asap7/omolon_l1i/$(REROUTE_CASE)
+REROUTE_LOG := $(FLOW_WORK)/logs/asap7/omolon_l1i/$(REROUTE_CASE)/5_4_eco_reroute.log
+REROUTE_FROM ?= $(FLOW_RESULTS)
+REROUTE_DRC ?= $(FLOW_WORK)/reports/asap7/omolon_l1i/$(FLOW_VARIANT)/5_route_drc.rpt
+reroute-case:
+	rm -rf $(REROUTE_RESULTS) $(REROUTE_REPORTS) $(dir $(REROUTE_LOG))
+	mkdir -p $(REROUTE_RESULTS) $(REROUTE_REPORTS)
+	cp $(REROUTE_FROM)/5_1_grt.sdc $(REROUTE_RESULTS)/
+	cp $(REROUTE_DRC) $(REROUTE_REPORTS)/5_route_drc.rpt
+	CASE_IN=$(REROUTE_FROM)/5_route.odb CASE_OUT=$(REROUTE_RESULTS)/5_4_eco.odb \
+	  openroad -exit -no_init -no_splash $(FLOW_ROOT)/tests/cases/reroute_planted.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	  FLOW_VARIANT=$(REROUTE_CASE) NUM_CORES=$(FLOW_CORES) FQ_DEPTH=$(FQ_DEPTH) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
+	grep -q '^the reroute stands' $(REROUTE_LOG)
+	grep -Eq '^router markers: [0-9]+ before the reroute, 0 after it' $(REROUTE_LOG)
 
 # Leave the including makefile's default target as it was.
 .DEFAULT_GOAL := $(FLOW_GOAL)
