@@ -46,6 +46,7 @@ step cells python3 scripts/cell_count.py "$results/6_final.odb"
 step slvt-share python3 scripts/vt_share.py "$results/6_final.odb"
 step clocks make --no-print-directory clock-report CLOCK_STAGE=6_final
 step outline make --no-print-directory outline
+step margins python3 scripts/timing_margins.py build/signoff/omolon_l1i --output build/signoff-own/timing_margins.rst
 
 echo
 if [ "$failed" -ne 0 ]; then
