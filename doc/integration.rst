@@ -23,25 +23,32 @@ Resets
 ------
 
 Both resets are synchronous and active low. rst_n must be driven from the clk domain and cfg_rst_n from the
-cfg_clk domain, each from a register, so that assertion and release meet the block's input budgets.
+cfg_clk domain, each from a register, so that assertion and release meet the block's input budgets. Either may be
+asserted alone at any time (interface document, section Resets).
 
-A core reset (rst_n) empties the block and invalidates every line. Outstanding requests, misses and snoops are
-dropped without response, refill or acknowledge. The parent must do the following with it, as the interface
-document requires (sections Resets and Snoops).
+A core reset (rst_n) alone empties the block and invalidates every line. From the cycle after the first edge
+that samples rst_n low, fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and
+refill beats and snoops are ignored. Outstanding requests, misses and snoops are dropped without response,
+refill or acknowledge. CONTROL keeps its value, and the two counters and ERROR_INJECT clear. The parent must do
+the following with it, as the interface document requires (sections Resets and Snoops).
 
 * Reset the cluster's miss, refill and snoop endpoints for this block with rst_n, so that no transfer from before
-  the reset arrives after it.
+  the reset arrives after it. The block allocates miss_id 0 first after a reset, so a beat of an old miss would
+  be taken as a beat of the new one (interface document, section Misses and refills).
 * Restart the cluster's snoop credit count for this block at 16. The block returns no burst of credits after
-  reset.
+  reset, only one credit for each snoop that it takes afterwards (interface document, section Snoops).
 * Treat every snoop to this block that is pending, or that the cluster would send while rst_n is low, as
   acknowledged. The block drops its queued snoops without an acknowledge, and other cores' stores must not wait
   for them.
-* Have the front end cancel its outstanding fetches. Requests taken before the reset get no response.
+* Have the front end cancel its outstanding fetches. Requests taken before the reset get no response
+  (interface document, section Resets).
 
 The first request may be taken in the cycle after the first edge that samples rst_n high.
 
-A configuration reset (cfg_rst_n) may be asserted alone. It returns the configuration slave to its reset state
-while the cache keeps running, and does not need the core or the cluster to be reset.
+A configuration reset (cfg_rst_n) alone returns the configuration slave and CONTROL to their reset state, with
+the cache enabled and parity checked, while the cache keeps running. It does not need the core or the cluster to
+be reset. The counters and ERROR_INJECT keep their values, and a command taken in the cycle that first samples
+cfg_rst_n low may be lost or may still act once (interface document, section Resets).
 
 Cluster L2 and snoops
 ---------------------
@@ -61,14 +68,33 @@ On its side, the block holds miss_valid, miss_addr and miss_id until the cycle i
 at most one miss per line, and does not reuse a miss_id before both of its beats have arrived and its fill has
 ended.
 
+Each fill holds fetch_req_ready low for at least five cycles, from the third cycle after the second beat is on
+the pins through fill cycle 4. The interface document, section Fills against snoops, gives cycle by cycle what
+the ports show when a snoop or a fetch meets a miss of its line while the beats arrive and while the fill waits
+or runs: when fetch_req_ready is low, when each response leaves and with retry or data, when snoop_credit and
+snoop_ack pulse, and what a later fetch of the line returns.
+
 Power
 -----
 
-The block has no power pins at its edge. It is fed only from the package's 50 um bump array over it, centred on
-the block, with VDD where the sum of a bump's column and row indices is even and VSS where it is odd. Each bump
-has a 20 um pad. The block's feed points are the crossings of the net's M9 and M8 straps under each pad, on M9.
-The package must place the bumps exactly so, and must not route over the block, since M8 and M9 there carry the
-block's grid.
+The block has no supply pins at its edges. Its supply pins are the VDD and VSS straps on M8 and M9 over the die,
+where the package's bumps land, and the abstract carries them as the pins VDD (USE POWER) and VSS (USE GROUND)
+on those two layers. The abstract also obstructs every routing layer from M1 to M9 over the whole block, clear of
+each pin by one spacing. Nothing of the parent may route over the block, since M1 to M7 carry its signals and M8
+and M9 its grid.
+
+The block is fed only from the package's 50 um bump array over it, with a 20 um pad at each bump. The parent
+must place the block so that a bump centre lies at (16.424, 37.480) um from the block's origin, its lower-left
+corner. This is the array centred on the die at (116.424, 87.480) um: five columns at x = 16.424 + 50i
+(i = 0 to 4) and three rows at y = 37.480 + 50j (j = 0 to 2), with VDD where i + j is even and VSS where it is
+odd, so eight VDD bumps, the one at the offset among them, and seven VSS bumps. The block's feed points are the
+crossings of the net's M9 and M8 straps under each pad, on M9, twelve under every pad, 96 for VDD and 84 for VSS.
+flow/bump_sources.tcl writes them from the floorplan's straps into the sign-off power settings
+(signoff/omolon_l1i.power.toml).
+
+The sign-off IR figures hold only for the block placed so. In run route-5 its drop at virus power is 0.77% on
+VDD and 0.86% on VSS of 0.7 V (5.42 and 6.02 mV). A bump array at any other offset lands on other strap
+crossings, or on none.
 
 The block's IR limit is 3% per rail at 1.25 times the power-virus power, measured from these feed points to the
 cells. This is the block's own share. Drops in the bumps, the package and any grid that the parent adds lie
@@ -81,8 +107,52 @@ Pins
 The north edge carries, from west to east, the fetch request, the fetch response, the refill, the miss and the
 snoop interfaces, each bus in the neighbour's bit order. The west edge carries the AXI4-Lite, control and test
 pins, from north to south. The exact order is in flow/pin_order.txt, written from the neighbours' interface
-definitions and read by the pin placement. The neighbours must keep the same order at their own edges, and a change on either side means that the
-pins are placed again. The order file is delivered with the layout.
+definitions and read by the pin placement. The neighbours must keep the same order at their own edges, and a
+change on either side means that the pins are placed again. The order file is delivered with the layout.
+
+The order file lists 696 signal pins on the north edge and 119 on the west edge (98 AXI4-Lite, 4 control and 17
+test pins), 815 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - interface
+     - north pins
+     - signals
+   * - fetch request
+     - 38
+     - fetch_req_valid, fetch_req_ready, fetch_req_addr[39:5], fetch_flush
+   * - fetch response
+     - 325
+     - fetch_rsp_valid, fetch_rsp_addr[39:5], fetch_rsp_data[255:0], fetch_rsp_predecode[31:0],
+       fetch_rsp_retry
+   * - refill
+     - 258
+     - refill_valid, refill_id, refill_data[255:0]
+   * - miss
+     - 38
+     - miss_valid, miss_ready, miss_addr[39:5], miss_id
+   * - snoop
+     - 37
+     - snoop_valid, snoop_addr[39:6], snoop_credit, snoop_ack
+   * - all
+     - 696
+     -
+
+The requirements estimated these interfaces at about 760 pins. The interface needs 64 fewer, because its ports
+carry only what its protocol uses (interface document, sections Ports, Fetch, Misses and refills, and Snoops).
+
+* Fetch blocks and refill beats are whole, aligned 32-byte blocks, so neither channel has byte masks or a byte
+  offset.
+* The data buses carry no ECC or parity. Parity covers only the tag and mirror rows inside the block.
+* A miss and its beats are matched by a one-bit id, since the block has two miss-status entries. A beat carries
+  no beat number or last flag, because the first beat of an id is the half named by miss_addr[5] and the second
+  is the other half.
+* Fetch responses and snoop acknowledges leave in order and carry no id. A response returns its request's
+  address instead.
+* The refill channel has no ready, since every beat is taken.
+* A snoop carries only a line address, with no type, size or data, and its flow control is one credit pulse.
 
 Hand-off views
 --------------
@@ -99,14 +169,20 @@ the IR map from the last sign-off run.
    * - GDS
      - the layout of the block
    * - LEF
-     - the abstract with pins and obstructions on every layer
+     - the abstract: the signal pins on their edges, VDD and VSS as supply pins on the M8 and M9 straps, and
+       obstructions on M1 to M9 over the whole block, clear of every pin
    * - Liberty
      - the block's timing model, one file for the slow and one for the fast corner, each written in a session
        with only that corner loaded, in functional mode, from the SDC without its driving cell
    * - netlist
      - the final Verilog netlist with scan chains, without filler, decap and tap cells, which the GDS holds
+   * - physical netlist
+     - omolon_l1i.phys.v, every cell of the layout with its supply pins, fillers, decaps and taps included,
+       for the parent's LVS
    * - SPEF
-     - the extracted parasitics of the routed block
+     - the extracted parasitics of the routed block. The kit's extraction rules define a single model (index 0),
+       so one SPEF serves every corner, as in sign-off, which extracts once and times SS, TT and FF on it. In
+       run route-5 the hand-off SPEF differs from sign-off's only in its date line
    * - SDC
      - the block's constraints for the func and shift modes, in ps and fF. They take the port delays' reference
        from ``at_mean_arrival`` of the sign-off installation's sdc.tcl, which must be at hand where they are
@@ -123,7 +199,81 @@ Scan
 ----
 
 The block has eight scan chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) hold the clk flops, and chain 7
-holds every cfg_clk flop, so no chain crosses a clock domain. The ASAP7 scan flop has only an inverted output,
-so the value inverts at every flop of a chain. The test tool must take the inversions from the hand-off netlist.
-scan_en enables shift on every chain and is also the test enable of every clock gate. scan_out is driven only once
-the chains are stitched, and is low in the RTL.
+holds every cfg_clk flop, so no chain crosses a clock domain. The flow stitches them by placement and orders each
+along the clock tree once the tree is built. It writes the order, flop by flop from scan_in to scan_out, to
+scan_chains.txt among its results (flow/scan_reorder.tcl), and that file is delivered with the hand-off beside
+the views of ``make handoff``. In run route-5 the chains are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 12 12 40
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - scan_out against scan_in
+   * - 0
+     - scan_in[0], scan_out[0]
+     - clk
+     - 1,094
+     - the same
+   * - 1
+     - scan_in[1], scan_out[1]
+     - clk
+     - 1,094
+     - the same
+   * - 2
+     - scan_in[2], scan_out[2]
+     - clk
+     - 1,094
+     - the same
+   * - 3
+     - scan_in[3], scan_out[3]
+     - clk
+     - 1,095
+     - inverted
+   * - 4
+     - scan_in[4], scan_out[4]
+     - clk
+     - 1,094
+     - the same
+   * - 5
+     - scan_in[5], scan_out[5]
+     - clk
+     - 1,094
+     - the same
+   * - 6
+     - scan_in[6], scan_out[6]
+     - clk
+     - 1,095
+     - inverted
+   * - 7
+     - scan_in[7], scan_out[7]
+     - cfg_clk
+     - 47
+     - inverted
+
+The ASAP7 scan flop has only an inverted output, so the value inverts at every flop of a chain, and a chain of
+odd length returns its pattern inverted. The test tool must take the inversions from the hand-off netlist.
+scan_out is driven only once the chains are stitched, and is low in the RTL.
+
+scan_en enables shift on every chain and is also the test enable of every clock gate, so every gated clock runs
+while it is high. Shift runs at 100 MHz on both clock pins. clk and cfg_clk then get the same 10 ns clock with
+their rising edges together, so the parent's division of cfg_clk by two must be bypassed in shift. The shift
+mode times every port with 4 ns outside the block against its own clock, scan_in[6:0] and scan_out[6:0] against
+clk and scan_in[7] and scan_out[7] against cfg_clk.
+
+The parent must hold the following.
+
+* In shift, scan_en stays high for every shift edge and both clocks run as above. The other inputs may take any
+  value, since no flop takes its functional input while scan_en is high.
+* In capture, scan_en is low, so every clock gate follows its functional enable, and a capture is a cycle of the
+  func mode. The capture pulses must keep that mode's relation, with cfg_clk rising only on a rising edge of clk
+  and neither clock faster than in functional operation.
+* Throughout test, the front end, the cluster and the configuration master must ignore the block's outputs.
+  fetch_rsp_valid, miss_valid, snoop_credit, snoop_ack and the AXI4-Lite ready and valid outputs come from
+  chained flops and toggle with the shifted data.
+* After test, every flop holds test data, the valid bits among them, and the 14 macros, which are on no chain,
+  may have been written during shift. rst_n and cfg_rst_n must therefore both be asserted, and the cluster must
+  restart its snoop credit count, before the block is used.

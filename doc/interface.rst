@@ -328,6 +328,107 @@ stored, runs no fill and frees its entry once both beats are in.
      - none
      - the mirror lookup finds the line and clears its valid bit
 
+The two tables below give the same meetings cycle by cycle at the ports, for one miss to line L with no other
+fill waiting. Cycle c is the cycle in which the critical beat is on the refill pins (its R0), and cycle d, after
+c, that of the second beat. Fill cycle 1 falls in cycle F. F is d+4 when no taken request is due for its first
+lookup in cycle d+3, and later by one cycle for each request that is (a request taken in d+2 makes it d+5).
+Without a snoop, fetch_req_ready is low from d+3 through F+3, which is fill cycle 4, and high again in F+4
+unless the queue is full.
+
+For a snoop to L sent in cycle s, with no older snoop queued, S2 falls in s+2, snoop_credit pulses in S2 and
+snoop_ack in the cycle after it. Fill cycle 4 holds S1 for one cycle, so no S2 falls in F+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 15 13 16 42
+
+   * - snoop_valid in
+     - S2 in
+     - snoop_ack in
+     - fetch_req_ready low
+     - fill
+   * - s <= d-1
+     - s+2, at the latest the second beat's R1
+     - s+3
+     - not for this miss
+     - none; the squashed entry frees in d+2, once both beats are in
+   * - d <= s <= F-3
+     - s+2, from d+2 to F-1
+     - s+3
+     - d+3 to s+3
+     - none; the entry frees in s+3
+   * - F-2 <= s <= F+1
+     - s+2, fill cycle 1 to 4
+     - s+3
+     - d+3 to F+3
+     - runs all four cycles and writes every row, but leaves its victim way invalid
+   * - s = F+2 (fill cycle 3)
+     - F+5, S1 held
+     - F+6 (s+4)
+     - d+3 to F+3
+     - installs L in F+3; the mirror lookup in F+5 finds L and clears its valid bit
+   * - s >= F+3
+     - s+2, at the earliest F+5
+     - s+3
+     - d+3 to F+3
+     - the same
+
+In every row a fetch of L taken after the acknowledge misses, sends a new miss and returns the data of the write,
+as the L2's ordering duty requires (see Misses and refills). SQUASHES counts the snoop in the first three rows,
+where the miss-status entry is still in flight, and not in the last two. The request that sent the miss has
+left in c+3 if nothing older was outstanding, so only a snoop of the first row can squash it. Any request of L
+that is still in flight at S2 is squashed as under Snoops. For example, a request taken in d+2 that joins the
+miss (F is then d+5) gets retry in d+5 for an S2 in d+4, its F2, and in d+6 for an S2 in d+5, its copy cycle.
+For an S2 in d+6, when its response is already on the port, that response keeps its data.
+
+A fetch of L taken in cycle a, with no older request outstanding and no snoop, meets the fill as follows. Cycle w
+is the R0 of the beat that it wants: c for the half named by miss_addr[5], d for the other half. Its F2 falls in
+a+2. No snoop_credit or snoop_ack pulses, every response carries data with retry low, and a later fetch of L hits
+and returns the refill's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - taken in
+     - F2 in
+     - outcome
+     - fetch_rsp_valid in
+   * - a <= w-3
+     - before the wanted beat is on the pins
+     - waits for the beat, which R1 writes into its entry
+     - w+3
+   * - a = w-2
+     - the wanted beat's R0
+     - the same
+     - w+3, which is a+5
+   * - a = w-1
+     - the wanted beat's R1
+     - joins, and copies the beat from the refill buffer in w+2
+     - w+3, which is a+4
+   * - w <= a <= d+2
+     - after the wanted beat's R1
+     - joins, and copies in a+3; for a = d+1 and a = d+2 the copy falls in fill cycle 1, the latest a copy
+       can fall
+     - a+4
+   * - d+3 <= a <= F+3
+     - none
+     - not taken, since fetch_req_ready is low; a request offered then is taken in F+4
+     -
+   * - a >= F+4
+     - a+2
+     - hits the installed line
+     - a+3
+
+Responses keep request order, so a request behind an older one leaves at the earliest in the cycle after it. The
+request that sent the miss, if it is still waiting, leaves in c+3, so a request of the same half taken up to c-1
+then leaves in c+4.
+
+Every cycle in both tables is fixed by the design for given c, d and requests due for lookup. What the design
+leaves free belongs to the cluster: when the beats come (d > c, with beats of the other miss id between them),
+and which version of L a refill carries when the write's snoop was sent after the miss was taken. A response that
+leaves before a snoop's acknowledge may carry either version, as under Snoops.
+
 Invalidate-all
 --------------
 
@@ -449,6 +550,8 @@ Requests that meet
      - the response is dropped unless it is on the port in the flush cycle
    * - flush while a miss is outstanding
      - the miss and its fill complete; the waiting requests are dropped
+   * - a snoop or a fetch to the line of a miss whose beats are arriving or whose fill is waiting or running
+     - as under Fills against snoops, cycle by cycle
    * - invalidate-all during a fill
      - the fill is squashed; its victim stays invalid
    * - cache enable changed during a fill
