@@ -5,17 +5,24 @@ HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
 HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_CORNERS = slow fast
-HANDOFF_VIEWS = omolon_l1i.gds omolon_l1i.v omolon_l1i.lef omolon_l1i.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),omolon_l1i_$(corner).lib) func.sdc shift.sdc pin_order.txt
+HANDOFF_VIEWS = omolon_l1i.gds omolon_l1i.v omolon_l1i.phys.v omolon_l1i.lef omolon_l1i.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),omolon_l1i_$(corner).lib) func.sdc shift.sdc pin_order.txt scan_chains.txt
 
 # Like the flow's stages, the views are redone when their scripts, constraints
 # or the routed block change, not when a new checkout touches their dates.
 HANDOFF_INPUTS = $(addprefix $(FLOW_ROOT)/,flow/handoff_views.tcl flow/handoff_timing_model.tcl \
-  constraints/func.sdc constraints/shift.sdc flow/pin_order.txt)
+  constraints/func.sdc constraints/shift.sdc flow/pin_order.txt \
+  scripts/check_abstract.tcl signoff/omolon_l1i.power.toml)
 HANDOFF_HASH := $(call flow_hash,$(HANDOFF_INPUTS),$(FINAL_HASH) $(HANDOFF_ODB) $(HANDOFF_GDS))
 HANDOFF_STAMP := $(HANDOFF_DIR)/.stamp-$(HANDOFF_HASH)
 
-.PHONY: handoff outline ir-map
+.PHONY: handoff check-abstract outline ir-map
+
+# The abstract as a parent reads it: pins against the pin order, and every bump
+# feed point on a supply pin of its own net
+CHECK_ABSTRACT = ABSTRACT_LEF=$(HANDOFF_DIR)/omolon_l1i.lef PIN_ORDER=$(FLOW_ROOT)/flow/pin_order.txt \
+  POWER_TOML=$(FLOW_ROOT)/signoff/omolon_l1i.power.toml \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_abstract.tcl RUN_LOG_NAME_STEM=check_abstract
 
 handoff: $(HANDOFF_STAMP)
 
@@ -23,6 +30,7 @@ $(HANDOFF_STAMP): $(FINAL_STAMP)
 	rm -rf $(HANDOFF_DIR)/.stamp-* $(HANDOFF_DIR)/work $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_DIR)/work
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/omolon_l1i.gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/
 	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/flow/pin_order.txt $(HANDOFF_DIR)/
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
@@ -33,10 +41,14 @@ $(HANDOFF_STAMP): $(FINAL_STAMP)
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner \
 	    || exit 1; \
 	done
+	$(CHECK_ABSTRACT)
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	touch $@
+
+check-abstract: $(HANDOFF_STAMP)
+	$(CHECK_ABSTRACT)
 
 # Die outline for 54% utilization, from the latest placed database of the variant
 OUTLINE_PLACED = $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)
