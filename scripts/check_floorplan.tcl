@@ -246,6 +246,15 @@ foreach entry $listed {
     lappend misplaced "$pin on $side, listed $edge"
     continue
   }
+
+  # The pin order is also what places the pins, so the edge of each interface
+  # is held to the floorplan's rule as well: fetch, miss, refill and snoop on
+  # the north edge, control, clocks, reset, test and AXI4-Lite on the west.
+  set required [expr { [regexp {^(fetch|miss|refill|snoop)_} $pin] ? "north" : "west" }]
+  if { $side ne $required } {
+    lappend misplaced "$pin on $side, the floorplan puts it $required"
+    continue
+  }
   if { [dict exists $last_position $edge] && $position <= [dict get $last_position $edge] } {
     lappend out_of_order $pin
   }

@@ -60,3 +60,28 @@ reason = "every register field sits in bits [2:0] and byte 0 alone is written, s
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always low, as the interface specification's AXI4-Lite port table states"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/squash_miss_entry.patch"
+fails = "bench:run/test=models"
+
+[[fault]]
+patch = "tests/faults/squash_response.patch"
+fails = "bench:run/test=squash"
+
+[[fault]]
+patch = "tests/faults/mirror_fill_cycle.patch"
+fails = "bench:run/test=models"
+
+[[fault]]
+patch = "tests/faults/predecode_last_parcel.patch"
+fails = "bench:run/test=predecode"
+
+# The floorplan and global placement are rebuilt from the patched pin order.
+[[fault]]
+patch = "tests/faults/pin_north_on_west.patch"
+build = "make --no-print-directory global-place FLOW_CORES=2"
+command = "make --no-print-directory check-floorplan FLOW_CORES=2"
+says = "FAIL pin_sides"
+needs = ["build/flow/results/asap7/omolon_l1i/base/1_synth.odb", "build/flow/results/asap7/omolon_l1i/base/3_place.odb"]
