@@ -284,7 +284,19 @@ def main():
     parser.add_argument("--bin", type=float, default=2.0, help="bin edge in um (2)")
     parser.add_argument("--scale-mv", type=float, help="top of the colour scale; default the worst drop of all nets")
     parser.add_argument("--out", type=Path, help="folder for the pictures; default that of each file")
+    parser.add_argument("--region", nargs=5, action="append", default=[], metavar=("NAME", "X0", "Y0", "X1", "Y1"),
+                        help="also print the worst drop inside this box, in um (repeatable)")
     arguments = parser.parse_args()
+
+    regions = []
+    for name, *corners in arguments.region:
+        try:
+            box = tuple(float(value) for value in corners)
+        except ValueError:
+            fail(f"--region {name}: corners must be numbers, not {corners}")
+        if box[2] <= box[0] or box[3] <= box[1]:
+            fail(f"--region {name}: empty box {box}")
+        regions.append((name, box))
 
     if arguments.volts <= 0 or arguments.bin <= 0:
         fail("--volts and --bin must be positive")
@@ -327,6 +339,13 @@ def main():
         print(f"{net}: worst drop {worst[6] * 1e3:.3f} mV ({100 * worst[6] / arguments.volts:.3f}% of {arguments.volts:g} V) "
               f"at {worst[0]} {worst[1]} on {worst[2]} ({worst[3]:.3f}, {worst[4]:.3f}) um, "
               f"{len(drops)} pins{', ground' if ground else ''}, {picture}")
+        for name, box in regions:
+            inside = (xs >= box[0]) & (xs <= box[2]) & (ys >= box[1]) & (ys <= box[3])
+            if not inside.any():
+                fail(f"--region {name}: no supply pin of {net} inside {box}")
+            index = int(np.flatnonzero(inside)[int(np.argmax(drops[inside]))])
+            print(f"{net} {name}: worst drop {drops[index] * 1e3:.3f} mV ({100 * drops[index] / arguments.volts:.3f}%) "
+                  f"at ({xs[index]:.3f}, {ys[index]:.3f}) um, {int(inside.sum())} pins in {box}")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Copy the hand-off's text views into handoff/ and write its manifest."""
+
+import argparse
+import hashlib
+import shutil
+import sys
+from pathlib import Path
+
+# Text views are committed. Netlists, GDS and parasitics stay built by
+# make handoff, since the repository holds none, and only their hashes are kept.
+COMMITTED = (
+    "omolon_l1i.lef",
+    "omolon_l1i_slow.lib",
+    "omolon_l1i_fast.lib",
+    "func.sdc",
+    "shift.sdc",
+    "pin_order.txt",
+    "scan_chains.txt",
+    "ir/VDD.ir.png",
+    "ir/VSS.ir.png",
+)
+BUILT = (
+    "omolon_l1i.gds",
+    "omolon_l1i.v",
+    "omolon_l1i.phys.v",
+    "omolon_l1i.spef",
+)
+CONTENTS = {
+    "omolon_l1i.lef": "abstract: signal pins, VDD and VSS on the M8 and M9 straps, obstructions on M1 to M9",
+    "omolon_l1i_slow.lib": "timing model, SS corner, func mode",
+    "omolon_l1i_fast.lib": "timing model, FF corner, func mode",
+    "func.sdc": "constraints, functional mode",
+    "shift.sdc": "constraints, scan shift mode",
+    "pin_order.txt": "pin order of the north and west edges",
+    "scan_chains.txt": "scan chains, scan_in to scan_out",
+    "ir/VDD.ir.png": "static IR drop of VDD at virus power",
+    "ir/VSS.ir.png": "static IR drop of VSS at virus power",
+    "omolon_l1i.gds": "layout",
+    "omolon_l1i.v": "netlist, logic cells only",
+    "omolon_l1i.phys.v": "netlist with fillers, taps and supply pins, for LVS",
+    "omolon_l1i.spef": "parasitics, one extraction for every corner",
+}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("views", type=Path, help="folder that make handoff wrote")
+    parser.add_argument("--out", type=Path, default=Path("handoff"))
+    parser.add_argument("--run", required=True, help="run that built the views")
+    parser.add_argument("--commit", required=True, help="commit of that run")
+    args = parser.parse_args()
+
+    missing = [name for name in COMMITTED + BUILT if not (args.views / name).is_file()
+               or (args.views / name).stat().st_size == 0]
+    if missing:
+        print(f"handoff_manifest: missing or empty in {args.views}: {', '.join(missing)}", file=sys.stderr)
+        return 1
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    rows = []
+    for name in COMMITTED:
+        target = args.out / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(args.views / name, target)
+        rows.append((name, "committed", target.stat().st_size, sha256(target)))
+    for name in BUILT:
+        path = args.views / name
+        rows.append((name, "built", path.stat().st_size, sha256(path)))
+
+    width = max(len(name) for name, *_ in rows)
+    lines = [
+        "# Hand-off set of omolon_l1i. Written by scripts/handoff_manifest.py; do not edit.",
+        f"# Run {args.run} on commit {args.commit}. Rebuild with make handoff (build/handoff/);",
+        "# committed views lie beside this file, built ones stay in build/handoff/.",
+        "#",
+        f"# {'file':<{width}}  {'where':<9}  {'bytes':>11}  sha256  contents",
+    ]
+    for name, where, size, digest in rows:
+        lines.append(f"{name:<{width}}  {where:<9}  {size:>11}  {digest}  {CONTENTS[name]}")
+    (args.out / "MANIFEST").write_text("\n".join(lines) + "\n")
+    print(f"handoff_manifest: {len(COMMITTED)} views copied to {args.out}, {len(rows)} listed in {args.out / 'MANIFEST'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
