@@ -50,6 +50,16 @@ $(HANDOFF_STAMP): $(FINAL_STAMP)
 check-abstract: $(HANDOFF_STAMP)
 	$(CHECK_ABSTRACT)
 
+# The Liberty models against the routed block's own port timing, with sign-off's parasitics
+TIMING_MODEL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/omolon_l1i/parasitics
+.PHONY: check-timing-model
+check-timing-model: $(HANDOFF_STAMP)
+	TIMING_MODEL_ODB=$(HANDOFF_ODB) TIMING_MODEL_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  TIMING_MODEL_SLOW_SPEF=$(TIMING_MODEL_PARASITICS)/SS.spef TIMING_MODEL_FAST_SPEF=$(TIMING_MODEL_PARASITICS)/FF.spef \
+	  TIMING_MODEL_SLOW_LIB=$(HANDOFF_DIR)/omolon_l1i_slow.lib TIMING_MODEL_FAST_LIB=$(HANDOFF_DIR)/omolon_l1i_fast.lib \
+	  TIMING_MODEL_WORK=$(HANDOFF_DIR)/timing_model \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model
+
 # Die outline for 54% utilization, from the latest placed database of the variant
 OUTLINE_PLACED = $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)
 OUTLINE_ODB ?= $(if $(OUTLINE_PLACED),$(shell ls -t $(OUTLINE_PLACED) | head -1),$(FLOW_RESULTS)/3_place.odb)
