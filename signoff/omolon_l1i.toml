@@ -64,7 +64,7 @@ reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY 
 # Planted faults
 [[fault]]
 patch = "tests/faults/squash_miss_entry.patch"
-fails = "bench:run/test=models"
+fails = "bench:run/test=squash"
 
 [[fault]]
 patch = "tests/faults/squash_response.patch"
@@ -72,7 +72,7 @@ fails = "bench:run/test=squash"
 
 [[fault]]
 patch = "tests/faults/mirror_fill_cycle.patch"
-fails = "bench:run/test=models"
+fails = "bench:run/test=squash"
 
 [[fault]]
 patch = "tests/faults/predecode_last_parcel.patch"

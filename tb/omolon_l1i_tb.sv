@@ -1489,6 +1489,10 @@ module omolon_l1i_tb;
     // Squash before a fill, and queued snoops
     squash_before_fill();
     queued_snoops();
+
+    // Miss-status entry 1, and lines whose paired way fills later
+    squash_second_entry();
+    snoop_paired_way();
     check_counters();
   endtask
 
@@ -1547,6 +1551,84 @@ module omolon_l1i_tb;
     for (int index = 0; index < 64; index++) fetch(block_of(make_line(2800 + index, index), 1));
     drain();
     default_l2();
+  endtask
+
+  // Two misses outstanding, and a snoop to the second one, held in miss-status entry 1, resolving from three
+  // cycles before its first beat to its fill cycle 4. With the beats in c and c+3 and no lookup due, fill
+  // cycles 1 to 4 fall in c+7 to c+10. A flush drops both requests, so only the two entries are in flight
+  // when the snoop resolves.
+  task automatic squash_second_entry();
+    bit seen [int];
+    for (int round = 0; round < 14; round++) begin
+      line_t first;
+      line_t second;
+      longint missed;
+      longint beat;
+      longint resolved;
+      resynchronize();
+      first = make_line(2020 + round, 38);
+      second = make_line(2040 + round, 39);
+
+      // Both misses held by the L2
+      fixed_l2(1000, 1);
+      fetch(block_of(first, 0));
+      fetch(block_of(second, round[0]));
+      wait_miss(cycle, missed);
+      wait_miss(missed, missed);
+      if (!l2[1].active || l2[1].line != second) begin
+        fail($sformatf("miss of line %h not sent on miss-status entry 1", second));
+      end
+      flush_next = 1;
+      cycles(2);
+
+      // The second miss's beats and fill, then the first's
+      beat = cycle + 10;
+      schedule_beats(second, beat, beat + 3);
+      schedule_beats(first, beat + 20, beat + 22);
+      default_l2();
+      until_cycle(beat + round - 7);
+      store(second);
+      wait_acknowledges();
+      drain(4);
+      resolved = model.snoops[model.snoops.size() - 1].acked - 1;
+      seen[int'(resolved - first_beat_of[missed])] = 1;
+      if (resolved >= beat + 7 && (model.ready_high(beat + 10) || !model.ready_high(beat + 11))) begin
+        fail($sformatf("snoop resolved in cycle %0d, but fetch_req_ready shows no fill from c+7 to c+10", resolved));
+      end
+
+      // The squashed line misses again, and the first line was filled
+      model.cache.fill(first);
+      serial_fetch(block_of(second, !round[0]));
+      serial_fetch(block_of(first, 1));
+    end
+    require_offsets("snoop to miss-status entry 1, resolved after its first beat", seen, -3, 10);
+  endtask
+
+  // Snoops to lines whose paired way, the other way of their tag and mirror rows, was filled after them. The
+  // pair's fill writes the whole mirror row, so a row merged from the wrong tag read drops the snooped line,
+  // which then stays valid. The set is filled once beforehand, so that every row holds other tags.
+  task automatic snoop_paired_way();
+    line_t lines [4];
+    int order [4] = '{0, 2, 1, 3};
+    resynchronize();
+    for (int way = 0; way < 4; way++) serial_fetch(block_of(make_line(2060 + way, 32), 0));
+    resynchronize();
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = make_line(2070 + way, 32);
+      serial_fetch(block_of(lines[way], 0));
+    end
+
+    // Ways 0 and 2 refill into their own ways, and then ways 1 and 3 follow
+    foreach (order[index]) begin
+      int way;
+      way = order[index];
+      if (model.cache.find(lines[way]) != way) begin
+        fail($sformatf("line %h in way %0d, expected way %0d", lines[way], model.cache.find(lines[way]), way));
+      end
+      serial_snoop(lines[way]);
+      serial_fetch(block_of(lines[way], 1));
+    end
+    foreach (lines[way]) serial_fetch(block_of(lines[way], way[0]));
   endtask
 
   // Requests that meet a line whose beats are arriving
