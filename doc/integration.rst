@@ -172,8 +172,11 @@ the IR map from the last sign-off run.
      - the abstract: the signal pins on their edges, VDD and VSS as supply pins on the M8 and M9 straps, and
        obstructions on M1 to M9 over the whole block, clear of every pin
    * - Liberty
-     - the block's timing model, one file for the slow and one for the fast corner, each written in a session
-       with only that corner loaded, in functional mode, from the SDC without its driving cell
+     - the block's timing model in functional mode, one file for the slow corner, with the max paths, for the
+       parent's setup, and one for the fast corner, with the min paths, for its hold. flow/handoff_timing_model.tcl
+       writes each in a session with only its corner loaded, from the block's own timing with the extracted
+       parasitics and the SDC as sign-off reads it, derates and driving cells included. The arcs carry no clock
+       uncertainty, and VDD and VSS are pg_pins (see Timing at the ports)
    * - netlist
      - the final Verilog netlist with scan chains, without filler, decap and tap cells, which the GDS holds
    * - physical netlist
@@ -194,6 +197,83 @@ the IR map from the last sign-off run.
 
 The fakerams have typical-only timing and power views, so timing and power figures near the macros are
 estimates, and so is the Liberty model that rests on them.
+
+Timing at the ports
+-------------------
+
+The Liberty models hold the block's derated timing, so the parent keeps its own derates off their arcs and adds
+its own clock uncertainty at their checks, as sign-off does inside the block (35 ps setup, 10 ps hold).
+scripts/check_timing_model.tcl holds each model to the block's own timing at its corner, at every input's setup
+and hold and every output's clock-to-output, within 2 ps or 2%.
+
+The block's SDCs count the port delays from the mean clock arrival at its registers. A parent that reads them
+around the model instead counts from the model's clock pin, about 430 ps too early at SS, so it must take its
+budgets from the table below and balance its clock tree to the insertion delays that the model's clock pins
+carry. From the block's own timing in run route-5, at SS with the locked loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 16 36
+
+   * - interface
+     - budget outside
+     - latest input arrival that meets setup
+     - clock to output at the locked load (allowed)
+     - output load
+   * - fetch request, response
+     - 470 ps
+     - 494.8 ps (fetch_flush)
+     - 835.0 ps at 5 fF (1,154.3 ps)
+     - the whole load table of the model (up to 92 fF) keeps 147 ps to the budget
+   * - miss
+     - 590 ps
+     - 667.7 ps (miss_ready)
+     - 763.0 ps at 10 fF (1,034.3 ps)
+     - the whole table keeps 107 ps
+   * - refill
+     - 590 ps
+     - 688.0 ps (refill_data[32])
+     - 
+     - 
+   * - snoop
+     - 590 ps
+     - 748.8 ps (snoop_addr[31])
+     - 711.3 ps at 10 fF (1,034.3 ps)
+     - the whole table keeps 159 ps
+   * - AXI4-Lite
+     - 1,200 ps
+     - 1,798.7 ps (axi_arvalid)
+     - 669.7 ps at 5 fF (1,589.6 ps)
+     - the whole table keeps 742 ps
+   * - control (rst_n)
+     - 590 ps
+     - 759.8 ps
+     - 
+     - 
+   * - scan (shift)
+     - 590 ps
+     - 801.8 ps (scan_in[0])
+     - 917.2 ps at 10 fF (1,034.3 ps)
+     - 49 ps left at 64.5 fF on scan_out[3]
+
+Input arrivals count from the mean register clock arrival, as the SDC's delays do, and clock-to-output from the
+clock edge at the clk or cfg_clk pin, with the port's driver, against the latest value that the budget allows
+after that edge. The clock insertion at the pins, as the mean clock
+arrival over the registers (macros and clock gates left out), with its range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - pin
+     - SS
+     - FF
+   * - clk
+     - 450.1 ps (432.2 to 478.9 ps, 7,660 registers)
+     - 270.9 ps (255.0 to 302.3 ps)
+   * - cfg_clk
+     - 445.1 ps (442.4 to 449.0 ps, 47 registers)
+     - 260.3 ps (257.1 to 263.3 ps)
 
 Scan
 ----

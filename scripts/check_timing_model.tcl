@@ -24,8 +24,9 @@ proc readable { name } {
 }
 
 # Port classes
-# fetch_flush belongs to the fetch request interface. The model lists VDD and
-# VSS as plain inputs, so they are left out on both sides.
+# fetch_flush belongs to the fetch request interface. OpenSTA lists the
+# model's VDD and VSS pg_pins among its ports, so they are left out on both
+# sides.
 proc port_class { port } {
   set name [regsub {\[.*$} $port ""]
   switch -regexp -- $name {
