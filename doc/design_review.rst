@@ -5,7 +5,9 @@ The plan of the block was reviewed before any design work by working concrete ca
 recomputing its area, pin, timing and IR budgets. Every finding came with a case that fails without its fix, and
 every fix is part of the specification. Findings R1 to R14 come from the first review, and R15 to R18 from a
 second review of the revised plan. R19 to R21 were found by the Murphi models (models document, section
-Findings), R22 by the placed trial at a fetch-queue depth of 12, and R23 by the placed trial after its fix. Run
+Findings), R22 by the placed trial at a fetch-queue depth of 12, and R23 by the placed trial after its fix.
+R24 to R27 came from reading the signed-off layout of route-5, and R28 to R32 from reading its hand-off views
+as an integrator would. Run
 names refer to the testbench runs under tb/ and to the Murphi models under model/. The results refer to the runs
 listed under Runs.
 
@@ -221,6 +223,86 @@ listed under Runs.
        out of the registered row; coverage 100% of lines and branches, mutants 28 of 30 and 19 of 20; placed
        setup met in every group, worst slack +41.7 ps (snoop line to response register), tag macro to response
        register +67.1 ps, so WNS 0 and TNS 0
+   * - R24
+     - The outline is fixed at RTL freeze, but nothing held a later layout to it: a change of the die in the flow
+       would have gone through sign-off unseen.
+     - medium
+     - The limits hold the die area as a goal, between 40,700 and 40,820 um2, which admits the frozen 232.848 x
+       174.960 um die (40,739.1 um2) and the 233.280 um width nearest 54% exactly.
+     - signoff goals, every whole run
+     - route-6: die_area_um2 40,739 within the band (goals 6 of 6)
+   * - R25
+     - route-5 signed off with setup at +7.6 ps (fill_cycle[3] to way 2's wd_in[37]) and hold at +1.8 ps at FF
+       (scan_in[4] to the first flop of chain 4). The ECO stage's lead swaps had spent setup down to its 5 ps
+       margin, leaving an RVT repeater on the path, and the scan input's 163 um port wire, repeated at global
+       routing, read faster once routed.
+     - medium
+     - The ECO path swaps work within 15 ps of setup and 10 ps of hold, while the lead swaps keep the 5 ps floor.
+       The scan-input wire stands: moving the scan pins changes the floorplan after freeze.
+     - runs eco-3 (on route-5's routed database) and route-6; scripts/timing_margins.py in every whole run
+     - route-6: setup +15.7 ps (fill_set[0] to way 3's chip enable), hold +8.8 ps (the same scan input), no
+       endpoint within 10 ps of setup and 3 within 10 ps of hold
+   * - R26
+     - An ECO after release depends on the ECO stage's reroute, which stopped on DRT-1231 at a scan flop's SE pin
+       in route-4 with its cause unknown, and which only rerouted nets on router markers, so an edit that left a
+       net without a wire would not be routed. With no marker it printed that the reroute does not help.
+     - medium
+     - The session also routes every net that has lost its wire, takes out the wire of a pin that stops the
+       router with DRT-1231 and runs again (three times at most), and says when nothing was rerouted.
+     - make reroute-case (tests/cases/reroute_planted.tcl: the wires of four nets of the route-4 flop taken out,
+       its SE net among them); route-6's ECO stage
+     - route-6: "nothing was rerouted"; the planted case: see runs/reroute-1.rst
+   * - R27
+     - route-5's layout kept 1,028 dummy loads of the tree builder (124.5 um2, about 1.0 mW of clock power at
+       the workload), cells that serve no function once the leaf balance has evened the leaves.
+     - low
+     - The builder runs without dummy loads.
+     - run cts-4 at the tree stage; route-6
+     - cts-4: skew 32.7 ps against 32.3 ps, macro lead 72.0 ps against 74.6 ps; route-6: clock power 4.30 mW
+       against 4.95 mW, the wire 2.3% longer after global routing's overflow passes (open in signoff/pending)
+   * - R28
+     - The hand-off abstract obstructed M1 to M9 over the whole block, supply straps included, so a parent's
+       bumps could not land on the block's only feed: all 180 feed points lay under an obstruction.
+     - high
+     - The abstract is written from the database: VDD and VSS as USE POWER and USE GROUND pins on every M8 and
+       M9 strap, obstructions clear of each pin by one spacing.
+     - scripts/check_abstract.tcl (inside make handoff), with three bad abstracts in tests/cases/
+     - route-6's abstract: 815 signal pins on their edges and layers in the pin order, 63 VDD and 65 VSS strap
+       shapes, 96 and 84 feed points on their own net's pins; PASS
+   * - R29
+     - The hand-off Liberty models had never been compared with the block's own timing. They came out optimistic
+       at every port, by up to 74 ps at SS (write_timing_model dropped the OCV derates and the input slews, and
+       served the fast corner's hold from max paths).
+     - high
+     - The project's own model writer sweeps the block's derated timing at each corner, with real driver cells,
+       four output loads, min paths in the fast model and max paths in the slow one.
+     - scripts/check_timing_model.tcl (make check-timing-model), with two bad models in tests/cases/
+     - route-6's models: PASS at slow and fast, every figure within 2 ps or 2%
+   * - R30
+     - Sign-off times the slow corner with maximum RC and the fast with minimum, but the hand-off has one SPEF.
+     - low
+     - None in the flow: the kit's extraction rules define a single model, which sign-off also uses for SS, TT
+       and FF. The integration notes say so.
+     - the rules file (one DensityModel); OpenRCX refuses model index 1 (RCX-0223); sign-off's three SPEFs are
+       one extraction
+     - one SPEF stands, written down
+   * - R31
+     - The north edge was estimated at about 760 pins, and the interface has 696 there. A missing signal would
+       show only at the neighbours.
+     - low
+     - The integration notes count the pins by interface from the pin order and list what the interface does not
+       carry and why (no byte masks, no ECC, one-bit miss ids, no beat numbers, no refill ready).
+     - flow/pin_order.txt against the interface document's port tables
+     - 696 north pins, 119 west; no signal missing
+   * - R32
+     - The interface gave only the end result where a snoop or a fetch meets a fill of its line, not what the
+       ports show cycle by cycle.
+     - medium
+     - The interface document gives both meetings cycle by cycle (fetch_req_ready, responses and retry,
+       snoop_credit and snoop_ack, the later fetch).
+     - a directed simulation of the RTL, 116 cases (not kept in the repository); the squash run's new cases
+       (miss-status entry 1 snooped from before its first beat to fill cycle 4, paired ways)
+     - every case as the tables give; all 12 runs pass
 
 Runs
 ----

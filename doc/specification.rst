@@ -381,7 +381,11 @@ and costs every path into a macro. Setup uncertainty is 35 ps and hold uncertain
 
 The tree is built by the flow's tree builder and finished by our own script (flow/cts_post.tcl), with clock
 wires estimated on M5. The macro clock pins are taken off the clock net before the tree is built, so that the
-builder balances only registers and clock gates. After it, the script
+builder balances only registers and clock gates. The builder runs without its dummy loads, the unloaded
+buffers that it would hang on leaf nets to even out their capacitance. route-5 kept 1,028 of them, 124.5 um2
+drawing about 1.0 mW at the workload. Our leaf balance evens the leaves after the builder in any case, and
+without them the tree stage holds the same skew (32.7 ps against 32.3 ps) with a macro lead of 72.0 ps
+against 74.6 ps (run cts-4). After the builder, the script
 
 * moves the registers of each clock net that arrive more than 12 ps before the 98th percentile of all clk
   registers behind a delay buffer of their own, in rounds, because the builder balances its branches by their
@@ -402,8 +406,9 @@ the squash paths about 35 ps worse than the global-route estimate, and the slew 
 to 37% higher (runs route-2 and route-4). The long macro feeds read slower once routed, so the ECO
 stage measures the lead again on the extracted layout and moves the buffers of each macro's own branch to the
 faster flavour until that macro leads by 80 ps, which needs no new wire. It then moves the cells and launching
-flops of paths within 5 ps of a setup or hold miss between flavours, and for a hold miss that those moves leave,
-the capturing flop (run route-5). scripts/clock_report.tcl measures insertion delay, skew and the macro lead on
+flops of paths within 15 ps of a setup miss or 10 ps of a hold miss between flavours, and for a hold miss that
+those moves leave, the capturing flop (runs route-5 and eco-3). The lead moves alone may spend setup and hold
+down to 5 ps, since the plan asks for the lead. scripts/clock_report.tcl measures insertion delay, skew and the macro lead on
 any database after the tree.
 
 Both resets are synchronous and active low, rst_n on clk and cfg_rst_n on cfg_clk. Each is registered at its

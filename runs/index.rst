@@ -117,6 +117,33 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - route-6
+     - 4657ff3
+     - make signoff under the outline goal: tree, routing, ECO, GDS and whole sign-off re-built on route-5's placement, without dummy loads: SIGNOFF FAIL on the record's wire length (+2.3%) alone; see record
+     - +15.7
+     - 0
+     - +8.79 (FF)
+     - 0
+     - 0
+     - 7,421
+   * - cts-4
+     - 112a51a
+     - clock tree without the tree builder's dummy loads on route-5's placement (variant nodummy); skew 32.7 ps, macro lead 72.0 ps; see record
+     - +8.2
+     - 0
+     - +9.04
+     - -
+     - -
+     - 7,343
+   * - eco-3
+     - c6ec38c
+     - ECO stage with 15 ps setup and 10 ps hold margins for the path swaps, on route-5's routed database (variant ecotrial); see record
+     - +15.5
+     - 0
+     - +0.88
+     - 0
+     - -
+     - -
    * - cts-3
      - 6d9e1b9
      - clock tree with the scan chains reordered by clock tree, global routing (variant reorder); 55.8% utilization
@@ -213,6 +240,9 @@ Records
 
 .. toctree::
 
+   route-6
+   cts-4
+   eco-3
    route-5
    mutants-1
    route-4

@@ -1,6 +1,6 @@
 include = ["signoff/omolon_l1i.limits.toml", "signoff/omolon_l1i.power.toml"]
 design = "design.json"
-# The flat block has 64,000 cells after repair, so the tools get three times their usual time.
+# The flat block has 54,156 standard cells in its final layout (route-6), so the tools get three times their usual time.
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 

@@ -6,10 +6,13 @@ cluster L2 as two 256-bit beats, critical beat first, and keeps itself coherent 
 credited snoop channel and a mirror of its tags: a snoop invalidates the line and squashes every in-flight fetch,
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
-fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die. The RTL is frozen. One
-`make signoff`, from an empty build folder on commit 3633374, built the block from the RTL to the GDS and then ran
-the installed `signoff` command and the project's own checks (run `route-5`). The signoff command gave SIGNOFF
-PASS, with 28 checks passed and six not applicable, and every own check passed.
+fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die, the outline fixed at RTL
+freeze. The RTL is frozen. The last whole `make signoff` (run `route-6`, commit 4657ff3) rebuilt the clock tree and
+every stage after it on the placement of `route-5`, then ran the installed `signoff` command and the project's own
+checks. Every design check of the signoff command passed and every own check passed, but the verdict is SIGNOFF
+FAIL on one item: the record's wire length is 2.3% over that of `route-5`, against 2%. It stands in
+signoff/pending with its cause (below), so the layout of `route-6` is not signed off until the record is renewed.
+The last SIGNOFF PASS is that of `route-5` (commit 3633374, runs/route-5.rst).
 
 ![Routed and filled layout of run route-5, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -17,35 +20,35 @@ The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `ro
 the ECO stage and fill, with the power grid hidden: the eight data macros stand in facing pairs along the south
 edge, the tag and predecode macros above their middle, the mirror macros in the north-east corner, the fetch,
 refill, miss and snoop pins along the north edge, and the AXI4-Lite, control and test pins on the west edge.
+`route-6` has the same floorplan and placement.
 
 ## Targets and results
 
-Sign-off figures are from the whole run of `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`
-on commit 3633374, variant `base`, from an empty build folder (run `route-5`; runs/signoff.csv is its record).
-It took 4 hours 2 minutes to SIGNOFF PASS, 2 hours 9 minutes of it in detailed routing at 14 threads, and about
-ten minutes more for the own checks.
+Sign-off figures are from `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14` on commit 4657ff3, variant `base` (run
+`route-6`, runs/route-6.rst). make re-used synthesis to placement from `route-5` and rebuilt the rest. It took 3
+hours 37 minutes, 2 hours 12 minutes of it in detailed routing at 14 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-5` |
+| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-6` |
 | snoop throughput | 1 lookup a cycle outside fill writes | 1000 lookups per kcycle | same |
 | hit latency | at most 4 cycles | 3 cycles (a join to a refill buffer: 4) | same, latency run and every run |
 | snoop acknowledge | at most 5 cycles | 3 cycles | same |
 | same-cycle squash | every matching entry, hit or miss | RTL assertion, never fired in 12 runs | same |
-| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% of 387 lines and 188 branches; 29 of 30 mutants and 20 of 20 in control logic caught (one survivor, below) | `route-5` |
-| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 55,015 in the final layout | `base`, `route-5`, scripts/cell_count.py |
-| utilization | 54% at freeze | 54.0% placed; 55.9% in the final layout | `base`, `route-5`, scripts/outline.tcl, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% of cells | 14.8% in the final layout | `route-5`, scripts/vt_share.py |
-| setup | closed in both modes at SS, with OCV | met in both modes at SS, TT and FF, extracted: +7.6 ps worst (func, SS, fill_cycle register to a data macro's write data) | `route-5` |
-| hold | closed at SS and FF | met in both modes at SS, TT and FF, extracted: +1.8 ps worst (FF, scan_in[4] to the first flop of chain 4) | `route-5` |
-| slew | the kit's 320 ps limit | met at every corner in both modes, extracted: 298.2 ps worst (SS) | `route-5` |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 85.3 ps ahead (spread 33.4 ps), clk skew 50.3 ps at 482.1 ps insertion, cfg_clk 10.0 ps ahead of clk; clock slew 33.6 ps worst (TT) | `route-5`, scripts/clock_report.tcl, signoff clocks |
-| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-5`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
-| power | (virus workload) | 63.1 mW at the workload's activity, typical corner, the specification's macro powers | `route-5` |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.77% VDD and 0.86% VSS of 0.7 V at virus power (5.42 and 6.02 mV), fed at the 96 VDD and 84 VSS bump points; 0.97% and 1.07% at 1.25 times | `route-5` |
-| routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-5` |
-| DRC, LVS | clean | DRC passes on the 87 windows of the default draw and on 87 of a second draw (`--seed 2`), of 432 (no rule beyond a stock block's); LVS passes | `route-5` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | `route-5` |
+| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% of 387 lines and 188 branches; 29 of 30 mutants and 20 of 20 in control logic caught (one survivor, below) | `route-6` |
+| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 54,156 in the final layout | `base`, `route-6`, scripts/cell_count.py |
+| outline | fixed at RTL freeze at 54% | 232.848 x 174.960 um, 40,739 um2, inside the goal of 40,700 to 40,820 um2; 54.0% placed, 55.6% in the final layout | `route-6`, signoff goals, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 14.8% in the final layout | `route-6`, scripts/vt_share.py |
+| setup | closed in both modes at SS, with OCV | met in both modes at SS, TT and FF, extracted: +15.7 ps worst (func, SS, fill_set register to way 3's chip enable) | `route-6` |
+| hold | closed at SS and FF | met in both modes at SS, TT and FF, extracted: +8.8 ps worst (FF, scan_in[4] to the first flop of chain 4) | `route-6` |
+| slew | the kit's 320 ps limit | met at every corner in both modes, extracted: 289.5 ps worst (SS) | `route-6` |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 84.2 ps ahead, clk skew 52.8 ps at 478.5 ps insertion, cfg_clk 7.2 ps ahead of clk; clock slew 34.8 ps worst (TT) | `route-6`, scripts/clock_report.tcl, signoff clocks |
+| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-6`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
+| power | (virus workload) | 62.6 mW at the workload's activity, typical corner, the specification's macro powers; 4.3 mW of it in the clock tree | `route-6` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.86% VSS of 0.7 V at virus power (5.22 and 5.99 mV), fed at the 96 VDD and 84 VSS bump points; 0.93% and 1.07% at 1.25 times | `route-6` |
+| routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-6` |
+| DRC, LVS | clean | DRC passes on the 87 windows of the default draw, of 432 (no rule beyond a stock block's); LVS passes | `route-6` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, the record fails on the wire length alone (pending); frozen, antenna, rebuilt, levels and faults not applicable in that commit | `route-6` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates. The
 1.25 times figures scale the static drop linearly with the load.
@@ -55,41 +58,44 @@ Figures that rest on the typical-only fakeram views, or on the specification's m
 Closed: the specification and interface, two Murphi models (`make model`), the RTL of every unit at full size and
 twelve fetch-queue entries, frozen at commit d2ef5ff, the self-checking bench with twelve runs, constraints for both
 modes, and the flow to GDS on the designed floorplan: scan flops and eight chains stitched by placement and
-reordered by clock tree once the tree is built, the clock tree with its early macro branch and balanced leaves,
-timing repair at both corners, global routing with its repair aimed 30% under the slew limit, detailed routing on
-M2 to M7, a metal-free ECO stage, fill and the GDS. The outline at 54% is measured on the frozen netlist, and the
-final layout stays within 2% of it. `make signoff` on an empty build folder builds all of it and signs it off:
-SIGNOFF PASS on the layout of `route-5`, and every own check passes on it. signoff/pending holds no row. The
-hand-off views (`make handoff`: GDS, netlist, LEF, SPEF, slow and fast Liberty, each written in a session with
-only its corner loaded, SDCs and pin order) and the virus-load IR map (`make ir-map`) were written from the layout
-of `route-5`.
+reordered by clock tree once the tree is built, the clock tree with its early macro branch and balanced leaves and
+no dummy loads, timing repair at both corners, global routing with its repair aimed 30% under the slew limit,
+detailed routing on M2 to M7, a metal-free ECO stage, fill and the GDS. The outline at 54% is measured on the
+frozen netlist and held by a goal of the limits. `make signoff` builds all of it and judges it. The hand-off views
+(`make handoff`: GDS, logic and physical netlists, an abstract with VDD and VSS pins on the M8 and M9 straps, one
+SPEF, slow and fast Liberty models written from the block's own derated timing, SDCs, pin order and scan chains)
+were written from the layout of `route-6`, and both own checks of the views pass on them. The signoff command's
+faults check plants five faults of the design's own risks (tests/faults/), and each is caught.
 
 The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the
 routed database in a session of its own, with the kit's via resistances, and then swaps cells between
 threshold-voltage flavours of one cell: the buffers of each macro's own clock branch toward the faster flavour
-until the macro is 80 ps ahead of the registers, then the cells and launching flops of paths within 5 ps of a
-setup or hold miss, and last, for a hold miss that those swaps leave, the capturing flop. Each swap is kept only if
-setup and hold keep their margins (runs/eco-1.rst, runs/route-5.rst). These swaps change no wire. The last
-session destroys the wires of the nets on the route stage's markers and runs the detailed router on the rest as
-drawn, with the clock nets' double-spacing rule lifted while it runs, and keeps the result only if fewer markers
-are left (runs/eco-2.rst). If the router stops with an error, the swapped database stands with its markers
-(runs/route-4.rst).
+until the macro is 80 ps ahead of the registers, spending setup and hold down to 5 ps at most, then the cells and
+launching flops of paths within 15 ps of a setup miss or 10 ps of a hold miss, and last, for a hold miss that
+those swaps leave, the capturing flop (runs/eco-1.rst, route-5.rst, eco-3.rst). These swaps change no wire. The last
+session destroys the wires of the nets on the route stage's markers, routes them and every net that has lost its
+wire with the router on the rest as drawn, with the clock nets' double-spacing rule lifted while it runs, and
+retries past a DRT-1231 stop by taking out the wire of the pin's net. With no marker and no lost wire it says that
+nothing was rerouted (runs/route-6.rst). `make reroute-case` runs it on a planted case.
 
 Open, and left as they are:
 
+* The record's wire length (signoff/pending): `route-6` routed 593,991 um against 580,651 um in `route-5`'s
+  record. Global routing of the tree without dummy loads took 13 overflow passes against 9 and put the extra
+  wire on M5 and M7. The record is renewed with `--record` once, naming that change (commit 112a51a).
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low. A second draw (`--seed 2`, runs/mutants-1.rst) left one survivor, the copy of entry 2 of the fetch queue
   on a flush, which no sequence at the ports reaches.
-* In route-4 the ECO stage's reroute of the router's one marker net stopped on DRT-1231 (no access point at a
-  flop's SE pin about 24 um away), at 14 and at 12 threads. In route-5 the router left no marker, so the reroute
-  had nothing to do; the cause of the error is not known, and the stage keeps the swapped database if it comes
-  back. With no marker, the reroute session prints that the reroute does not help, which is true but does not
-  say that nothing was rerouted.
-* Hold at FF keeps 1.8 ps on the scan-in path of chain 4 (scan_in[4] to its first flop), the least margin of
-  any endpoint. It rests on the locked input budget of the scan inputs.
+* The cause of route-4's DRT-1231 stop in the ECO reroute is not known. The planted case of `make reroute-case`
+  is recorded in runs/reroute-1.rst.
+* Hold at FF keeps 8.8 ps on the scan-in path of chain 4 (scan_in[4] to its first flop), the least margin of any
+  endpoint. The scan_in pins stand at the south end of the west edge, 126 um or more from the flops of chains 3
+  to 6, and moving them would change the floorplan after freeze.
 * The fakeram views are typical only, so macro timing, power and IR drop are estimates, and the signoff DRC
   deck samples windows of the die rather than the whole.
+* Release 1.0 (a `--release` run from a clean build, the committed hand-off set, [[rebuilt]] views) has not
+  been run.
 
 ## Layout of the repository
 
@@ -122,6 +128,14 @@ the bad input named.
 | clock insertion, skew and macro lead | scripts/clock_report.tcl (`make clock-report`) | a database before the tree (3_place of fq12v): FAIL on lead and balance |
 | IR map | scripts/ir_map.py (`make ir-map`) | tests/cases/ir_map_old_header.voltage.csv |
 | bench error injection | +fault_refill, +fault_l2_stale, +fault_tree | tests/cases/bench_bad_refill.txt, bench_bad_tree.txt |
+| abstract as a parent reads it | scripts/check_abstract.tcl (`make check-abstract`, also inside `make handoff`) | tests/cases/abstract_no_supply_pins.sed, abstract_pin_wrong_edge.sed, abstract_obstructed_supply.sed |
+| timing models against the block's own timing | scripts/check_timing_model.tcl (`make check-timing-model`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
+
+scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
+the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
+(build/signoff-own/timing_margins.rst). It fails on a line that it cannot read
+(tests/cases/timing_margins_cut_row.tsv). The signoff command's faults check plants the five patches of
+tests/faults/ (signoff/omolon_l1i.toml names the run or check that must catch each).
 
 ## Tools
 
@@ -137,7 +151,9 @@ signed off.
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
 | `make signoff` | the flow to GDS, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
-| `make handoff` | GDS, netlist, LEF, SPEF, slow and fast Liberty, SDCs and pin order in build/handoff/ |
+| `make handoff` | GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
+| `make check-abstract`, `make check-timing-model` | the hand-off abstract and timing models against the layout and the block's own timing |
+| `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
 | `make bench` | the testbench on the RTL through signoff |
 
