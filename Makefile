@@ -23,7 +23,7 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off: the flow to GDS, the signoff command and the project's own checks
-signoff: final
+signoff: final handoff
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
 
 clean:

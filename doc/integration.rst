@@ -101,6 +101,44 @@ cells. This is the block's own share. Drops in the bumps, the package and any gr
 outside it and add to it, so the parent must budget them from the chip's total. The virus-load IR map in the
 hand-off shows where the block's drop falls.
 
+In run route-6, under the virus load of the workload run with every macro at the specification's power (62.6 mW
+in all), the signoff command's static analysis from the 96 VDD and 84 VSS feed points gives the figures below.
+``make ir-map`` draws them as one picture a rail (ir/VDD.ir.png and ir/VSS.ir.png in the hand-off) and writes
+the worst drop inside two boxes: the north band above the predecode macros (y from 139.2 um to the north edge),
+which holds the fetch queue, the refill buffers, the snoop unit and their clock buffers, and the data row (y up
+to 86.16 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - worst, at virus power (1.25 times)
+     - where
+     - north band, data row
+   * - VDD
+     - 5.22 mV, 0.75% (0.93%)
+     - clk_macro_middle, a macro clock buffer beside the tag macros (95.8, 128.3 um)
+     - 3.43 mV (0.49%) at (71.3, 161.7 um); 2.82 mV (0.40%)
+   * - VSS
+     - 5.99 mV, 0.86% (1.07%)
+     - the supply pin of u_mirror_ways01 in the north-east corner (222.2, 150.8 um)
+     - 5.99 mV (0.86%), the same point; 2.73 mV (0.39%)
+
+The north band shows the broad rise that the requirements expect, about 3 mV over the fetch queue and refill
+buffers on both rails, with its worst points at the mirror macros' supply pins. Both rails stay under a third of
+the 2.4% limit at virus power. The paths through the band keep their margins in the same run: over the 3,094
+flops that stand in it, the worst setup is +18.0 ps at func SS (u_snoop.squash_line[36] to
+u_fetch_queue.fetch_rsp_data[109], the squash compare into the response register) and the worst hold +9.6 ps at
+FF (fetch_req_addr[37] to u_fetch_queue.g_entry[2].addr_q[37]).
+
+The grid has changed once since the first floorplan: commit 4ac3b42 (run ir-3) let the core straps reach the
+rows beside every macro and halved the M5 strap pitch to 2.7 um, which cleared a VSS strip of 40 mV between the
+data row and the middle macros. It took M5's signal use at global routing from 14.6% to 16.5%. Every run from
+route-2 on used that grid, and no record isolates its effect on the band's slack: the runs between changed the
+clock tree, the repair margins and the ECO stage as well. In routes 2 and 3 one router marker in the north band stayed
+between a net's pin and the via stack of an M5 strap above it (runs/route-3.rst); routes 5 and 6 left no marker.
+
 Pins
 ----
 

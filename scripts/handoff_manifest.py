@@ -55,8 +55,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", type=Path, help="folder that make handoff wrote")
     parser.add_argument("--out", type=Path, default=Path("handoff"))
-    parser.add_argument("--run", required=True, help="run that built the views")
-    parser.add_argument("--commit", required=True, help="commit of that run")
+    parser.add_argument("--run", required=True, help="run whose layout the views are of")
+    parser.add_argument("--commit", required=True, help="commit whose make handoff wrote the views")
     args = parser.parse_args()
 
     missing = [name for name in COMMITTED + BUILT if not (args.views / name).is_file()
@@ -79,7 +79,8 @@ def main():
     width = max(len(name) for name, *_ in rows)
     lines = [
         "# Hand-off set of omolon_l1i. Written by scripts/handoff_manifest.py; do not edit.",
-        f"# Run {args.run} on commit {args.commit}. Rebuild with make handoff (build/handoff/);",
+        f"# Views of the layout of run {args.run}, written by make handoff on commit {args.commit}.",
+        "# Rebuild them with make handoff (build/handoff/);",
         "# committed views lie beside this file, built ones stay in build/handoff/.",
         "#",
         f"# {'file':<{width}}  {'where':<9}  {'bytes':>11}  sha256  contents",

@@ -85,3 +85,20 @@ build = "make --no-print-directory global-place FLOW_CORES=2"
 command = "make --no-print-directory check-floorplan FLOW_CORES=2"
 says = "FAIL pin_sides"
 needs = ["build/flow/results/asap7/omolon_l1i/base/1_synth.odb", "build/flow/results/asap7/omolon_l1i/base/3_place.odb"]
+
+# Hand-off views committed in handoff/, against those that make handoff has just built
+[[rebuilt]]
+committed = "handoff/omolon_l1i.lef"
+built = "build/handoff/omolon_l1i.lef"
+
+[[rebuilt]]
+committed = "handoff/omolon_l1i_*.lib"
+built = "build/handoff/omolon_l1i_*.lib"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "build/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_order.txt"
+built = "build/handoff/pin_order.txt"

@@ -14,13 +14,12 @@ FAIL on one item: the record's wire length is 2.3% over that of `route-5`, again
 signoff/pending with its cause (below), so the layout of `route-6` is not signed off until the record is renewed.
 The last SIGNOFF PASS is that of `route-5` (commit 3633374, runs/route-5.rst).
 
-![Routed and filled layout of run route-5, 232.848 x 174.960 um](doc/images/routed.png)
+![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
-The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `route-5` after detailed routing,
+The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `route-6` after detailed routing,
 the ECO stage and fill, with the power grid hidden: the eight data macros stand in facing pairs along the south
 edge, the tag and predecode macros above their middle, the mirror macros in the north-east corner, the fetch,
 refill, miss and snoop pins along the north edge, and the AXI4-Lite, control and test pins on the west edge.
-`route-6` has the same floorplan and placement.
 
 ## Targets and results
 
@@ -94,8 +93,11 @@ Open, and left as they are:
   to 6, and moving them would change the floorplan after freeze.
 * The fakeram views are typical only, so macro timing, power and IR drop are estimates, and the signoff DRC
   deck samples windows of the die rather than the whole.
-* Release 1.0 (a `--release` run from a clean build, the committed hand-off set, [[rebuilt]] views) has not
-  been run.
+* Release 1.0 has not been run: a `--release` sign-off from a clean build, with the record renewed first. The
+  hand-off set in handoff/ (the abstract, both Liberty models, SDCs, pin order, scan chains and IR maps, with
+  handoff/MANIFEST listing the built netlists, GDS and SPEF by size and sha256) is that of `route-6`'s layout, and
+  the signoff configuration holds the committed text views to the ones that `make signoff` now builds
+  ([[rebuilt]]). The repository holds no netlist, GDS or SPEF, so those stay built by `make handoff`.
 
 ## Layout of the repository
 
@@ -110,7 +112,9 @@ Open, and left as they are:
 | signoff/ | sign-off configuration, locked limits, bump feed points, pending items |
 | doc/ | specification, interface, integration notes, models, design review |
 | runs/ | the table of runs and a record of each run that decided something |
-| tests/cases/ | bad inputs on which each own check is seen to fail |
+| tests/cases/ | bad inputs on which each own check is seen to fail, and the planted reroute case |
+| tests/faults/ | the faults that the signoff command plants, each a patch |
+| handoff/ | the committed hand-off views of the last layout and their manifest (scripts/handoff_manifest.py) |
 
 ## Own checks
 
@@ -150,7 +154,7 @@ signed off.
 |---|---|
 | `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
-| `make signoff` | the flow to GDS, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
+| `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
 | `make handoff` | GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
 | `make check-abstract`, `make check-timing-model` | the hand-off abstract and timing models against the layout and the block's own timing |
 | `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
