@@ -251,7 +251,8 @@ listed under Runs.
        router with DRT-1231 and runs again (three times at most), and says when nothing was rerouted.
      - make reroute-case (tests/cases/reroute_planted.tcl: the wires of four nets of the route-4 flop taken out,
        its SE net among them); route-6's ECO stage
-     - route-6: "nothing was rerouted"; the planted case: see runs/reroute-1.rst
+     - route-6: "nothing was rerouted"; reroute-1: all four nets rewired with no marker left, in 38 minutes at 12
+       threads; DRT-1231 did not come up, so its cause and the retry stay untried
    * - R27
      - route-5's layout kept 1,028 dummy loads of the tree builder (124.5 um2, about 1.0 mW of clock power at
        the workload), cells that serve no function once the leaf balance has evened the leaves.

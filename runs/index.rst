@@ -126,6 +126,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,421
+   * - reroute-1
+     - 1dc9406
+     - ECO reroute session on a planted case (make reroute-case): route-6's routed block with the wires of four nets of one scan flop taken out; all four rewired, no marker, 38 minutes at 12 threads; see record
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
    * - cts-4
      - 112a51a
      - clock tree without the tree builder's dummy loads on route-5's placement (variant nodummy); skew 32.7 ps, macro lead 72.0 ps; see record
@@ -241,6 +250,7 @@ Records
 .. toctree::
 
    route-6
+   reroute-1
    cts-4
    eco-3
    route-5

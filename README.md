@@ -87,7 +87,9 @@ Open, and left as they are:
   low. A second draw (`--seed 2`, runs/mutants-1.rst) left one survivor, the copy of entry 2 of the fetch queue
   on a flush, which no sequence at the ports reaches.
 * The cause of route-4's DRT-1231 stop in the ECO reroute is not known. The planted case of `make reroute-case`
-  is recorded in runs/reroute-1.rst.
+  (runs/reroute-1.rst) rewired its four nets, the flop's SE net among them, with no marker left, and DRT-1231 did
+  not come up, so the session's retry for it has not run. The reroute sweeps the whole die even for four nets:
+  38 minutes at 12 threads.
 * Hold at FF keeps 8.8 ps on the scan-in path of chain 4 (scan_in[4] to its first flop), the least margin of any
   endpoint. The scan_in pins stand at the south end of the west edge, 126 um or more from the flops of chains 3
   to 6, and moving them would change the floorplan after freeze.
