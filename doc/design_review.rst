@@ -260,7 +260,8 @@ listed under Runs.
      - The builder runs without dummy loads.
      - run cts-4 at the tree stage; route-6
      - cts-4: skew 32.7 ps against 32.3 ps, macro lead 72.0 ps against 74.6 ps; route-6: clock power 4.30 mW
-       against 4.95 mW, the wire 2.3% longer after global routing's overflow passes (open in signoff/pending)
+       against 4.95 mW, the wire 2.3% longer after global routing's overflow passes; the record renewed, naming
+       the change
    * - R28
      - The hand-off abstract obstructed M1 to M9 over the whole block, supply straps included, so a parent's
        bumps could not land on the block's only feed: all 180 feed points lay under an obstruction.

@@ -89,8 +89,8 @@ cause is therefore the global router's overflow passes on the slightly changed n
 without dummy loads (commit 112a51a), not a longer tree. Slew repair after global routing also found more long
 nets to split (209 slew violations and 386 buffers against 127 and 232).
 
-The wire length stands as a pending row (signoff/pending) until the record is renewed with ``--record``, naming
-commit 112a51a as the change that moved it. This run did not renew it.
+The wire length stood as a pending row (signoff/pending) until the record was renewed with ``--record``, naming
+commit 112a51a as the change that moved it (below).
 
 Figures against route-5, both from the signoff command's report:
 
@@ -151,8 +151,28 @@ every path group and the counts within 10 and 35 ps, follows.
 .. include:: route-6-margins.txt
    :literal:
 
+Record renewed
+--------------
+
+Once the cause above was written down (commit 30317ea), ``make signoff SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record`` ran
+on commit eeaba4c in the same build folder. make re-used every stage and the hand-off views, so the signoff
+command judged route-6's database again, now with the five planted faults and the five [[rebuilt]] views of the
+hand-off set. It took about 73 minutes at four jobs, beside the planted reroute case and a CI rehearsal::
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  slack        36 of 36 items passed, 1311 s
+   PASS  faults       5 of 5 items passed, 869 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/wire_length_um: nothing fails under the pending row omolon_l1i:record:wire_length_um: remove the row
+           note: 19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL omolon_l1i (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+
+Its figures equal route-6's to the last digit. The record (runs/signoff.csv) now holds them: wire length
+593,991 um, cell area 7,421.45 um2, power 62.571 mW, setup +15.711 ps and hold +8.786 ps. The pending row had
+nothing left under it, so it was removed, and the record's one failure went with it.
+
 Not run
 -------
 
-The record was not renewed. The faults check had no entry in this commit (its entries landed in c2c1dc4), and
-no [[rebuilt]] view was listed. The DRC deck ran on the default draw of 87 of 432 windows.
+In the first sign-off, the faults check had no entry in its commit (its entries landed in c2c1dc4), and no
+[[rebuilt]] view was listed. The DRC deck ran on the default draw of 87 of 432 windows.

@@ -6,15 +6,15 @@ omolon_l1i,bench_snoop_ack_cycles,3
 omolon_l1i,bench_snoop_lookups_per_kcycle,1000
 omolon_l1i,bench_workload_end_ns,3787
 omolon_l1i,bench_workload_start_ns,1435
-omolon_l1i,cell_area_um2,7512
+omolon_l1i,cell_area_um2,7421.45
 omolon_l1i,core_area_um2,38996
 omolon_l1i,die_area_um2,40739.1
 omolon_l1i,excepted_endpoints,0
 omolon_l1i,exceptions,2
-omolon_l1i,hold_slack_ns,0.001835
+omolon_l1i,hold_slack_ns,0.008786
 omolon_l1i,period_ns,1.176
-omolon_l1i,power_mw,63.0928
-omolon_l1i,setup_slack_ns,0.007602
+omolon_l1i,power_mw,62.571
+omolon_l1i,setup_slack_ns,0.015711
 omolon_l1i,synth_cells,50877
 omolon_l1i,timed_endpoints,34808
-omolon_l1i,wire_length_um,580651
+omolon_l1i,wire_length_um,593991
