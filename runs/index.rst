@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - route-6, confirmed
+     - 83de213
+     - make signoff on route-6's layout against the renewed record, every stage and view re-used: SIGNOFF PASS, 31 checks; see route-6
+     - +15.7
+     - 0
+     - +8.79 (FF)
+     - 0
+     - 0
+     - 7,421
    * - route-6, record
      - eeaba4c
      - make signoff with --record on route-6's layout, every stage and view re-used: 30 checks pass (faults and rebuilt among them); the record renewed, naming commit 112a51a; see route-6

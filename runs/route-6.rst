@@ -171,6 +171,22 @@ Its figures equal route-6's to the last digit. The record (runs/signoff.csv) now
 593,991 um, cell area 7,421.45 um2, power 62.571 mW, setup +15.711 ps and hold +8.786 ps. The pending row had
 nothing left under it, so it was removed, and the record's one failure went with it.
 
+Confirmation
+------------
+
+``make signoff SIGNOFF_JOBS=14`` then ran on commit 83de213, with the renewed record and no pending row. make
+re-used every stage and the hand-off views, and the signoff command judged route-6's layout against the new
+record::
+
+   PASS  rebuilt      5 of 5 items passed, 2 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 643 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS omolon_l1i: 31 passed; not applicable: frozen, antenna, levels
+   9 passed, 0 failed
+
+The nine are the signoff command and the eight own checks, the margins report among them.
+
 Not run
 -------
 

@@ -9,11 +9,11 @@ acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, wi
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die, the outline fixed at RTL
 freeze. The RTL is frozen. The last whole `make signoff` (run `route-6`, commit 4657ff3) rebuilt the clock tree and
 every stage after it on the placement of `route-5`, then ran the installed `signoff` command and the project's own
-checks. Every design check of the signoff command passed and every own check passed. Its verdict was SIGNOFF
-FAIL on one item, the record's wire length, 2.3% over that of `route-5` against 2%, after global routing of the
-tree without dummy loads (runs/route-6.rst). With that cause written down, the record was renewed from the same
-layout (`SIGNOFF_ARGS=--record`, commit eeaba4c), where 30 checks passed, the planted faults and the committed
-hand-off views among them. The last full SIGNOFF PASS is that of `route-5` (commit 3633374, runs/route-5.rst).
+checks. Every design check and every own check passed, and the verdict was SIGNOFF FAIL on one item, the
+record's wire length, 2.3% over that of `route-5` after global routing of the tree without dummy loads
+(runs/route-6.rst). With that cause written down the record was renewed from the same layout, and a last
+`make signoff` on commit 83de213 judged the layout against it: SIGNOFF PASS, 31 checks passed (the planted faults,
+the committed hand-off views and the record among them), and all eight own checks passed.
 
 ![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -48,7 +48,7 @@ hours 37 minutes, 2 hours 12 minutes of it in detailed routing at 14 threads.
 | static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.86% VSS of 0.7 V at virus power (5.22 and 5.99 mV), fed at the 96 VDD and 84 VSS bump points; 0.93% and 1.07% at 1.25 times | `route-6` |
 | routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-6` |
 | DRC, LVS | clean | DRC passes on the 87 windows of the default draw, of 432 (no rule beyond a stock block's); LVS passes | `route-6` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, the record fails on the wire length alone; in the renewal of the record on the same layout 30 pass, faults and rebuilt included, and the record's one failure is the pending row that the renewal cleared (runs/route-6.rst) | `route-6` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on commit 83de213: 31 checks pass, faults, rebuilt and record included; frozen, antenna and levels not applicable (the first run, on 4657ff3, failed on the record's wire length alone, runs/route-6.rst) | `route-6` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates. The
 1.25 times figures scale the static drop linearly with the load.
@@ -80,8 +80,6 @@ nothing was rerouted (runs/route-6.rst). `make reroute-case` runs it on a plante
 
 Open, and left as they are:
 
-* signoff/pending holds no row. A whole `make signoff` on the renewed record has not been run since, so the
-  verdict SIGNOFF PASS on `route-6`'s layout is still to be shown, by the release run.
 * One mutant survives the bench: `response_load` of the fetch queue stuck at 1 reloads the response register in
   cycles with fetch_rsp_valid low, which changes only pins whose value the interface leaves open while valid is
   low. A second draw (`--seed 2`, runs/mutants-1.rst) left one survivor, the copy of entry 2 of the fetch queue
