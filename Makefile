@@ -24,7 +24,7 @@ ci:
 
 # Whole sign-off: the flow to GDS, the signoff command and the project's own checks
 signoff: final handoff
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) RUN_NAME="$(RUN_NAME)" bash scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -60,6 +60,18 @@ check-timing-model: $(HANDOFF_STAMP)
 	  TIMING_MODEL_WORK=$(HANDOFF_DIR)/timing_model \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model
 
+# Port budgets by interface and the clock insertion, for the integration
+# notes, from the figures that check-timing-model measured on the block
+PORT_BUDGETS_RUN ?= $(FLOW_VARIANT)
+.PHONY: port-budgets
+port-budgets:
+	test $(HANDOFF_DIR)/timing_model/block_slow.tsv -nt $(HANDOFF_STAMP) -a \
+	  $(HANDOFF_DIR)/timing_model/block_fast.tsv -nt $(HANDOFF_STAMP) || \
+	  { echo "port-budgets: no figures of check-timing-model on the present views"; exit 1; }
+	cd $(FLOW_ROOT) && python3 scripts/port_budgets.py --slow $(HANDOFF_DIR)/timing_model/block_slow.tsv \
+	  --fast $(HANDOFF_DIR)/timing_model/block_fast.tsv --model $(HANDOFF_DIR)/omolon_l1i_slow.lib \
+	  --sdc constraints/func.sdc --run $(PORT_BUDGETS_RUN) --out $(HANDOFF_DIR)/port_budgets.rst
+
 # Die outline for 54% utilization, from the latest placed database of the variant
 OUTLINE_PLACED = $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)
 OUTLINE_ODB ?= $(if $(OUTLINE_PLACED),$(shell ls -t $(OUTLINE_PLACED) | head -1),$(FLOW_RESULTS)/3_place.odb)

@@ -247,71 +247,23 @@ and hold and every output's clock-to-output, within 2 ps or 2%.
 The block's SDCs count the port delays from the mean clock arrival at its registers. A parent that reads them
 around the model instead counts from the model's clock pin, about 430 ps too early at SS, so it must take its
 budgets from the table below and balance its clock tree to the insertion delays that the model's clock pins
-carry. From the block's own timing in run route-5, at SS with the locked loads:
+carry. ``make port-budgets`` (scripts/port_budgets.py) writes the two tables from the figures that the model
+check measures on the block, in functional mode with the locked loads, and ``make signoff`` runs it after the
+check. The tables below are its output for the run named in their first line.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 16 16 36
+The input columns count as the SDC's input delays do: at the input of the SDC's driving cell (BUFx2), after
+the mean register clock arrival. The latest arrival is the budget plus the worst setup slack of the interface,
+and the earliest change is the minimum input delay, 0 ps, less the worst hold slack, so a negative figure is
+how long before the mean arrival an input may already change. Clock-to-output counts from the clock edge at the
+clk or cfg_clk pin, with the locked load, and the latest allowed is the figure plus its slack. Every margin
+includes the SDC's clock uncertainty. The last column reads the slow model's load table: the margin left at its
+largest load, or the load up to which the output still meets its budget. The scan ports' rows are those of
+functional mode, at the 1,176 ps period. In shift mode the SDC gives 4,000 ps of the 10 ns period to the outside, and
+the slow model's largest clock-to-output of scan_out[3], 1,091.5 ps at 50 fF, leaves about 5 ns (a reading of
+the functional model, whose arc is the same flop to the same port). The second table gives the clock insertion at the pins, as the mean clock arrival over the
+registers (macros and clock gates left out), with its range.
 
-   * - interface
-     - budget outside
-     - latest input arrival that meets setup
-     - clock to output at the locked load (allowed)
-     - output load
-   * - fetch request, response
-     - 470 ps
-     - 494.8 ps (fetch_flush)
-     - 835.0 ps at 5 fF (1,154.3 ps)
-     - the whole load table of the model (up to 92 fF) keeps 147 ps to the budget
-   * - miss
-     - 590 ps
-     - 667.7 ps (miss_ready)
-     - 763.0 ps at 10 fF (1,034.3 ps)
-     - the whole table keeps 107 ps
-   * - refill
-     - 590 ps
-     - 688.0 ps (refill_data[32])
-     - 
-     - 
-   * - snoop
-     - 590 ps
-     - 748.8 ps (snoop_addr[31])
-     - 711.3 ps at 10 fF (1,034.3 ps)
-     - the whole table keeps 159 ps
-   * - AXI4-Lite
-     - 1,200 ps
-     - 1,798.7 ps (axi_arvalid)
-     - 669.7 ps at 5 fF (1,589.6 ps)
-     - the whole table keeps 742 ps
-   * - control (rst_n)
-     - 590 ps
-     - 759.8 ps
-     - 
-     - 
-   * - scan (shift)
-     - 590 ps
-     - 801.8 ps (scan_in[0])
-     - 917.2 ps at 10 fF (1,034.3 ps)
-     - 49 ps left at 64.5 fF on scan_out[3]
-
-Input arrivals count from the mean register clock arrival, as the SDC's delays do, and clock-to-output from the
-clock edge at the clk or cfg_clk pin, with the port's driver, against the latest value that the budget allows
-after that edge. The clock insertion at the pins, as the mean clock
-arrival over the registers (macros and clock gates left out), with its range:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - pin
-     - SS
-     - FF
-   * - clk
-     - 450.1 ps (432.2 to 478.9 ps, 7,660 registers)
-     - 270.9 ps (255.0 to 302.3 ps)
-   * - cfg_clk
-     - 445.1 ps (442.4 to 449.0 ps, 47 registers)
-     - 260.3 ps (257.1 to 263.3 ps)
+.. include:: port_budgets.inc
 
 Scan
 ----

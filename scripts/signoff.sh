@@ -46,6 +46,9 @@ step cells python3 scripts/cell_count.py "$results/6_final.odb"
 step slvt-share python3 scripts/vt_share.py "$results/6_final.odb"
 step clocks make --no-print-directory clock-report CLOCK_STAGE=6_final
 step outline make --no-print-directory outline
+step timing-model make --no-print-directory check-timing-model
+step port-budgets make --no-print-directory port-budgets PORT_BUDGETS_RUN="${RUN_NAME:-${FLOW_VARIANT:-base}}"
+step ir-map make --no-print-directory ir-map
 step margins python3 scripts/timing_margins.py build/signoff/omolon_l1i --output build/signoff-own/timing_margins.rst
 
 echo
