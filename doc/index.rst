@@ -11,3 +11,4 @@ Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on 
    integration
    models
    design_review
+   release_notes

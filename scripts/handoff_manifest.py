@@ -19,6 +19,7 @@ COMMITTED = (
     "scan_chains.txt",
     "ir/VDD.ir.png",
     "ir/VSS.ir.png",
+    "ir/summary.txt",
 )
 BUILT = (
     "omolon_l1i.gds",
@@ -36,6 +37,7 @@ CONTENTS = {
     "scan_chains.txt": "scan chains, scan_in to scan_out",
     "ir/VDD.ir.png": "static IR drop of VDD at virus power",
     "ir/VSS.ir.png": "static IR drop of VSS at virus power",
+    "ir/summary.txt": "worst static drop of each rail, in the north band and in the data row (make ir-map)",
     "omolon_l1i.gds": "layout",
     "omolon_l1i.v": "netlist, logic cells only",
     "omolon_l1i.phys.v": "netlist with fillers, taps and supply pins, for LVS",

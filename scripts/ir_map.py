@@ -338,7 +338,7 @@ def main():
         write_png(picture, image)
         print(f"{net}: worst drop {worst[6] * 1e3:.3f} mV ({100 * worst[6] / arguments.volts:.3f}% of {arguments.volts:g} V) "
               f"at {worst[0]} {worst[1]} on {worst[2]} ({worst[3]:.3f}, {worst[4]:.3f}) um, "
-              f"{len(drops)} pins{', ground' if ground else ''}, {picture}")
+              f"{len(drops)} pins{', ground' if ground else ''}, {picture.name}")
         for name, box in regions:
             inside = (xs >= box[0]) & (xs <= box[2]) & (ys >= box[1]) & (ys <= box[3])
             if not inside.any():
