@@ -90,6 +90,7 @@ IR_SUPPLY_VOLTS ?= 0.7
 # fetch queue, refill buffers and snoop unit; the data row ends at y 86.16 um.
 IR_REGIONS ?= --region north_band 0 139.2 232.848 174.96 --region data_row 0 0 232.848 86.16
 ir-map:
+	mkdir -p $(HANDOFF_DIR)/ir
 	python3 $(FLOW_ROOT)/scripts/ir_map.py --def $(IR_DEF) --volts $(IR_SUPPLY_VOLTS) $(IR_REGIONS) \
 	  --out $(HANDOFF_DIR)/ir $(IR_RUN)/VDD.voltage.csv $(IR_RUN)/VSS.voltage.csv \
-	  | tee $(HANDOFF_DIR)/ir/summary.txt; test $${PIPESTATUS[0]} -eq 0
+	  | tee $(HANDOFF_DIR)/ir/summary.txt; status=($${PIPESTATUS[@]}); test $${status[0]} -eq 0 -a $${status[1]} -eq 0
