@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - release-1
+     - b94b156
+     - release 1.0: make signoff with --release from a clean clone and an empty build folder, synthesis to GDS and the hand-off views: SIGNOFF PASS, 31 checks, every own check passed, every figure as route-6's; see record
+     - +15.7
+     - 0
+     - +8.79 (FF)
+     - 0
+     - 0
+     - 7,421
    * - route-6, confirmed
      - 83de213
      - make signoff on route-6's layout against the renewed record, every stage and view re-used: SIGNOFF PASS, 31 checks; see route-6
@@ -267,6 +276,7 @@ Records
 
 .. toctree::
 
+   release-1
    route-6
    reroute-1
    cts-4
