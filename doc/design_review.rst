@@ -270,7 +270,8 @@ listed under Runs.
        M9 strap, obstructions clear of each pin by one spacing.
      - scripts/check_abstract.tcl (inside make handoff), with three bad abstracts in tests/cases/
      - route-6's abstract: 815 signal pins on their edges and layers in the pin order, 63 VDD and 65 VSS strap
-       shapes, 96 and 84 feed points on their own net's pins; PASS
+       shapes, 96 and 84 feed points on their own net's pins; PASS. release-1: PASS inside make handoff, and the
+       abstract equals the committed one (rebuilt)
    * - R29
      - The hand-off Liberty models had never been compared with the block's own timing. They came out optimistic
        at every port, by up to 74 ps at SS (write_timing_model dropped the OCV derates and the input slews, and
@@ -279,7 +280,8 @@ listed under Runs.
      - The project's own model writer sweeps the block's derated timing at each corner, with real driver cells,
        four output loads, min paths in the fast model and max paths in the slow one.
      - scripts/check_timing_model.tcl (make check-timing-model), with two bad models in tests/cases/
-     - route-6's models: PASS at slow and fast, every figure within 2 ps or 2%
+     - route-6's models: PASS at slow and fast, every figure within 2 ps or 2%. release-1: PASS at slow and
+       fast, both models equal to the committed ones (rebuilt); port budgets by interface from its figures
    * - R30
      - Sign-off times the slow corner with maximum RC and the fast with minimum, but the hand-off has one SPEF.
      - low
@@ -287,7 +289,8 @@ listed under Runs.
        and FF. The integration notes say so.
      - the rules file (one DensityModel); OpenRCX refuses model index 1 (RCX-0223); sign-off's three SPEFs are
        one extraction
-     - one SPEF stands, written down
+     - one SPEF stands, written down; release-1 times SS, TT and FF on one extraction (the signoff command's note:
+       one set of RC rules serves the slow and the fast corner)
    * - R31
      - The north edge was estimated at about 760 pins, and the interface has 696 there. A missing signal would
        show only at the neighbours.
@@ -295,7 +298,8 @@ listed under Runs.
      - The integration notes count the pins by interface from the pin order and list what the interface does not
        carry and why (no byte masks, no ECC, one-bit miss ids, no beat numbers, no refill ready).
      - flow/pin_order.txt against the interface document's port tables
-     - 696 north pins, 119 west; no signal missing
+     - 696 north pins, 119 west; no signal missing. release-1: the pin order equals the committed one
+       (rebuilt), and the floorplan check holds every interface pin to its edge
    * - R32
      - The interface gave only the end result where a snoop or a fetch meets a fill of its line, not what the
        ports show cycle by cycle.
@@ -304,7 +308,8 @@ listed under Runs.
        snoop_credit and snoop_ack, the later fetch).
      - a directed simulation of the RTL, 116 cases (not kept in the repository); the squash run's new cases
        (miss-status entry 1 snooped from before its first beat to fill cycle 4, paired ways)
-     - every case as the tables give; all 12 runs pass
+     - every case as the tables give; all 12 runs pass, on the RTL and on release-1's netlists (bench and
+       gatesim)
 
 Runs
 ----

@@ -92,8 +92,8 @@ crossings of the net's M9 and M8 straps under each pad, on M9, twelve under ever
 flow/bump_sources.tcl writes them from the floorplan's straps into the sign-off power settings
 (signoff/omolon_l1i.power.toml).
 
-The sign-off IR figures hold only for the block placed so. In run route-5 its drop at virus power is 0.77% on
-VDD and 0.86% on VSS of 0.7 V (5.42 and 6.02 mV). A bump array at any other offset lands on other strap
+The sign-off IR figures hold only for the block placed so. In run release-1 its drop at virus power is 0.75%
+on VDD and 0.86% on VSS of 0.7 V (5.22 and 5.99 mV). A bump array at any other offset lands on other strap
 crossings, or on none.
 
 The block's IR limit is 3% per rail at 1.25 times the power-virus power, measured from these feed points to the
@@ -101,7 +101,7 @@ cells. This is the block's own share. Drops in the bumps, the package and any gr
 outside it and add to it, so the parent must budget them from the chip's total. The virus-load IR map in the
 hand-off shows where the block's drop falls.
 
-In run route-6, under the virus load of the workload run with every macro at the specification's power (62.6 mW
+In runs route-6 and release-1, whose layouts are the same, under the virus load of the workload run with every macro at the specification's power (62.6 mW
 in all), the signoff command's static analysis from the 96 VDD and 84 VSS feed points gives the figures below.
 ``make ir-map`` draws them as one picture a rail (ir/VDD.ir.png and ir/VSS.ir.png in the hand-off) and writes
 the worst drop inside two boxes: the north band above the predecode macros (y from 139.2 um to the north edge),
@@ -223,7 +223,7 @@ the IR map from the last sign-off run.
    * - SPEF
      - the extracted parasitics of the routed block. The kit's extraction rules define a single model (index 0),
        so one SPEF serves every corner, as in sign-off, which extracts once and times SS, TT and FF on it. In
-       run route-5 the hand-off SPEF differs from sign-off's only in its date line
+       run route-5 the hand-off SPEF differed from sign-off's only in its date line
    * - SDC
      - the block's constraints for the func and shift modes, in ps and fF. They take the port delays' reference
        from ``at_mean_arrival`` of the sign-off installation's sdc.tcl, which must be at hand where they are
@@ -272,7 +272,7 @@ The block has eight scan chains. Chains 0 to 6 (scan_in[6:0] to scan_out[6:0]) h
 holds every cfg_clk flop, so no chain crosses a clock domain. The flow stitches them by placement and orders each
 along the clock tree once the tree is built. It writes the order, flop by flop from scan_in to scan_out, to
 scan_chains.txt among its results (flow/scan_reorder.tcl), and that file is delivered with the hand-off beside
-the views of ``make handoff``. In run route-5 the chains are these.
+the views of ``make handoff``. In run route-5 the chains are these (route-6 and release-1 have the same lengths).
 
 .. list-table::
    :header-rows: 1

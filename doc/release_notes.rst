@@ -18,12 +18,36 @@ stage and the hand-off views, then the installed signoff command with ``--releas
 the figures are compared with the record in runs/signoff.csv), then the project's own checks. The verdict was
 SIGNOFF PASS. The layout is the same as that of run route-6, to the figures of the record.
 
-The hand-off set in handoff/ is the one that this build wrote. The release commit (named in the README) adds the
-port-budget report to the own checks and these notes. A second ``make signoff SIGNOFF_ARGS=--release`` on it, in
-the same build folder, re-used every stage and view, since no input of the flow had changed, and gave SIGNOFF
-PASS with every own check passing.
+The hand-off set in handoff/ is the one that this build wrote, and the committed views did not change from
+route-6's. Later commits add the release notes, the port-budget report and two steps to the own checks (the
+model check and the IR map). Those ran by hand in the same build and passed (runs/release-1.rst); no whole
+``make signoff`` has yet run with them inside it.
 
-RELEASE_FIGURES
+Figures of release-1, from the signoff command's report and the own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release-1
+   * - verdict
+     - SIGNOFF PASS with --release, 31 checks passed (faults 5 of 5, rebuilt 5 of 5, goals, record 21 of 21);
+       frozen, antenna and levels not applicable
+   * - die
+     - 232.848 x 174.960 um (40,739 um2), 14 SRAM macros, 54,156 standard cells, 55.6% utilization
+   * - setup
+     - +15.7 ps worst (func, SS), met in both modes at SS, TT and FF on the extracted layout
+   * - hold
+     - +8.8 ps worst (FF, scan_in[4] to the first flop of chain 4)
+   * - clock
+     - clk insertion 478.5 ps and skew 52.8 ps at SS, macros 84.2 ps ahead of the registers
+   * - power
+     - 62.6 mW at the workload's activity (typical corner), 4.3 mW of it in the clock tree
+   * - static IR drop
+     - 0.75% on VDD and 0.86% on VSS of 0.7 V at virus power (limit 2.4%; 3% at 1.25 times)
+   * - routing, DRC, LVS
+     - no router marker; DRC and LVS pass as the signoff command judges them (notes below)
 
 The hand-off set
 ----------------

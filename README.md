@@ -7,48 +7,48 @@ credited snoop channel and a mirror of its tags: a snoop invalidates the line an
 fill and queue entry on it in the cycle its mirror lookup resolves, so no stale block leaves after the
 acknowledge. It is one flat block, `omolon_l1i`, on the ASAP7 kit at 850 MHz, with 14 SRAM macros, twelve
 fetch-queue entries and 49,526 placed standard cells on a 232.848 x 174.960 um die, the outline fixed at RTL
-freeze. The RTL is frozen. The last whole `make signoff` (run `route-6`, commit 4657ff3) rebuilt the clock tree and
-every stage after it on the placement of `route-5`, then ran the installed `signoff` command and the project's own
-checks. Every design check and every own check passed, and the verdict was SIGNOFF FAIL on one item, the
-record's wire length, 2.3% over that of `route-5` after global routing of the tree without dummy loads
-(runs/route-6.rst). With that cause written down the record was renewed from the same layout, and a last
-`make signoff` on commit 83de213 judged the layout against it: SIGNOFF PASS, 31 checks passed (the planted faults,
-the committed hand-off views and the record among them), and all eight own checks passed.
+freeze. The RTL is frozen. Release 1.0 is run `release-1`: `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--release` in a fresh clone of commit b94b156 with an empty build folder built every stage from
+synthesis to the GDS and the hand-off views, then ran the installed `signoff` command with its release bars and
+the project's own checks. The verdict was SIGNOFF PASS, 31 checks passed (the planted faults, the committed
+hand-off views and the record among them), and every own check passed (runs/release-1.rst). Its layout is that of
+run `route-6`, to the last digit of every recorded figure.
 
 ![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
-The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `route-6` after detailed routing,
+The picture (`make layout-image IMAGE_RESOLUTION=0.25`) is the layout of run `route-6`, which release-1 rebuilt
+unchanged, after detailed routing,
 the ECO stage and fill, with the power grid hidden: the eight data macros stand in facing pairs along the south
 edge, the tag and predecode macros above their middle, the mirror macros in the north-east corner, the fetch,
 refill, miss and snoop pins along the north edge, and the AXI4-Lite, control and test pins on the west edge.
 
 ## Targets and results
 
-Sign-off figures are from `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14` on commit 4657ff3, variant `base` (run
-`route-6`, runs/route-6.rst). make re-used synthesis to placement from `route-5` and rebuilt the rest. It took 3
-hours 37 minutes, 2 hours 12 minutes of it in detailed routing at 14 threads.
+Sign-off figures are from run `release-1`, variant `base` (runs/release-1.rst), and equal those of `route-6`
+(runs/route-6.rst), whose layout it rebuilt. From an empty build folder it took 3 hours 43 minutes, 2 hours of
+it in detailed routing at 14 threads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `route-6` |
+| fetch throughput | 1 block a cycle (27.2 GB/s) | 1000 blocks per kcycle | signoff bench, workload run, `release-1` |
 | snoop throughput | 1 lookup a cycle outside fill writes | 1000 lookups per kcycle | same |
 | hit latency | at most 4 cycles | 3 cycles (a join to a refill buffer: 4) | same, latency run and every run |
 | snoop acknowledge | at most 5 cycles | 3 cycles | same |
 | same-cycle squash | every matching entry, hit or miss | RTL assertion, never fired in 12 runs | same |
-| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% of 387 lines and 188 branches; 29 of 30 mutants and 20 of 20 in control logic caught (one survivor, below) | `route-6` |
-| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 54,156 in the final layout | `base`, `route-6`, scripts/cell_count.py |
-| outline | fixed at RTL freeze at 54% | 232.848 x 174.960 um, 40,739 um2, inside the goal of 40,700 to 40,820 um2; 54.0% placed, 55.6% in the final layout | `route-6`, signoff goals, scripts/check_floorplan.tcl |
-| SLVT share | at most 35% of cells | 14.8% in the final layout | `route-6`, scripts/vt_share.py |
-| setup | closed in both modes at SS, with OCV | met in both modes at SS, TT and FF, extracted: +15.7 ps worst (func, SS, fill_set register to way 3's chip enable) | `route-6` |
-| hold | closed at SS and FF | met in both modes at SS, TT and FF, extracted: +8.8 ps worst (FF, scan_in[4] to the first flop of chain 4) | `route-6` |
-| slew | the kit's 320 ps limit | met at every corner in both modes, extracted: 289.5 ps worst (SS) | `route-6` |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 84.2 ps ahead, clk skew 52.8 ps at 478.5 ps insertion, cfg_clk 7.2 ps ahead of clk; clock slew 34.8 ps worst (TT) | `route-6`, scripts/clock_report.tcl, signoff clocks |
-| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `route-6`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
-| power | (virus workload) | 62.6 mW at the workload's activity, typical corner, the specification's macro powers; 4.3 mW of it in the clock tree | `route-6` |
-| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.86% VSS of 0.7 V at virus power (5.22 and 5.99 mV), fed at the 96 VDD and 84 VSS bump points; 0.93% and 1.07% at 1.25 times | `route-6` |
-| routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `route-6` |
-| DRC, LVS | clean | DRC passes on the 87 windows of the default draw, of 432 (no rule beyond a stock block's); LVS passes | `route-6` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on commit 83de213: 31 checks pass, faults, rebuilt and record included; frozen, antenna and levels not applicable (the first run, on 4657ff3, failed on the record's wire length alone, runs/route-6.rst) | `route-6` |
+| function | bench passes, coverage 90%, mutants | 12 runs pass on RTL and on the synthesized and final netlists; 100% of 387 lines and 188 branches; 29 of 30 mutants and 20 of 20 in control logic caught (one survivor, below) | `release-1` |
+| cells | about 48,000 as placed | 49,526 placed (50,877 synthesized); 54,156 in the final layout | `base`, `release-1`, scripts/cell_count.py |
+| outline | fixed at RTL freeze at 54% | 232.848 x 174.960 um, 40,739 um2, inside the goal of 40,700 to 40,820 um2; 54.0% placed, 55.6% in the final layout | `release-1`, signoff goals, scripts/check_floorplan.tcl |
+| SLVT share | at most 35% of cells | 14.8% in the final layout | `release-1`, scripts/vt_share.py |
+| setup | closed in both modes at SS, with OCV | met in both modes at SS, TT and FF, extracted: +15.7 ps worst (func, SS, fill_set register to way 3's chip enable) | `release-1` |
+| hold | closed at SS and FF | met in both modes at SS, TT and FF, extracted: +8.8 ps worst (FF, scan_in[4] to the first flop of chain 4) | `release-1` |
+| slew | the kit's 320 ps limit | met at every corner in both modes, extracted: 289.5 ps worst (SS) | `release-1` |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | extracted, SS: macros 84.2 ps ahead, clk skew 52.8 ps at 478.5 ps insertion, cfg_clk 7.2 ps ahead of clk; clock slew 34.8 ps worst (TT) | `release-1`, scripts/clock_report.tcl, signoff clocks |
+| full scan | eight chains, none across a clock domain | 7 chains of 1,094 or 1,095 clk flops and one of 47 cfg_clk flops, ordered by clock tree; shift simulation passed through every chain on the final netlist | `release-1`, scripts/check_floorplan.tcl, scripts/scan_shift_sim.py |
+| power | (virus workload) | 62.6 mW at the workload's activity, typical corner, the specification's macro powers; 4.3 mW of it in the clock tree | `release-1` |
+| static IR drop | at most 3% at 1.25 x virus power (2.4% at virus power) | 0.75% VDD and 0.86% VSS of 0.7 V at virus power (5.22 and 5.99 mV), fed at the 96 VDD and 84 VSS bump points; 0.93% and 1.07% at 1.25 times | `release-1` |
+| routing | clean, M1 to M7 | signoff routing passes; the router left no marker | `release-1` |
+| DRC, LVS | clean | DRC passes on the 87 windows of the default draw, of 432 (no rule beyond a stock block's); LVS passes | `release-1` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with --release from an empty build on commit b94b156: 31 checks pass, faults, rebuilt and record included; frozen, antenna and levels not applicable | `release-1` |
 
 Figures that rest on the typical-only fakeram views, or on the specification's macro powers, are estimates. The
 1.25 times figures scale the static drop linearly with the load.
@@ -64,7 +64,7 @@ detailed routing on M2 to M7, a metal-free ECO stage, fill and the GDS. The outl
 frozen netlist and held by a goal of the limits. `make signoff` builds all of it and judges it. The hand-off views
 (`make handoff`: GDS, logic and physical netlists, an abstract with VDD and VSS pins on the M8 and M9 straps, one
 SPEF, slow and fast Liberty models written from the block's own derated timing, SDCs, pin order and scan chains)
-were written from the layout of `route-6`, and both own checks of the views pass on them. The signoff command's
+were written by `release-1` from an empty build, and both own checks of the views pass on them. The signoff command's
 faults check plants five faults of the design's own risks (tests/faults/), and each is caught.
 
 The ECO stage (`make eco`, flow/eco.tcl and flow/eco_reroute.tcl) runs in three sessions. It extracts the
@@ -93,11 +93,20 @@ Open, and left as they are:
   to 6, and moving them would change the floorplan after freeze.
 * The fakeram views are typical only, so macro timing, power and IR drop are estimates, and the signoff DRC
   deck samples windows of the die rather than the whole.
-* Release 1.0 has not been run: a `--release` sign-off from a clean build. The
-  hand-off set in handoff/ (the abstract, both Liberty models, SDCs, pin order, scan chains and IR maps, with
-  handoff/MANIFEST listing the built netlists, GDS and SPEF by size and sha256) is that of `route-6`'s layout, and
-  the signoff configuration holds the committed text views to the ones that `make signoff` now builds
-  ([[rebuilt]]). The repository holds no netlist, GDS or SPEF, so those stay built by `make handoff`.
+* The three own steps added after release-1 (the model check, the port budgets and the IR map in
+  scripts/signoff.sh) ran by hand in its build and passed, but no whole `make signoff` has run with them inside.
+* The issue of the hand-off asked for the netlists and parasitics to be committed; the requirements keep
+  netlists, GDS and SPEF out of the repository, so they stay built by `make handoff`, with their sha256 in
+  handoff/MANIFEST. The GDS and SPEF carry the date of their writing, so their sha256 changes with each build.
+
+## Release 1.0
+
+Release 1.0 is the layout of run `release-1` (commit b94b156, SIGNOFF PASS with `--release`) with the hand-off
+set in handoff/, which that build wrote: the abstract, the slow and fast Liberty models, both SDCs, the pin
+order, the scan chains and the IR maps with their summary, committed, and the GDS, both netlists and the SPEF,
+built by `make handoff` and listed by sha256 in handoff/MANIFEST. The release notes (doc/release_notes.rst) say
+the same for the integrator, with the checks that judged nothing and the signoff command's notes, and the
+integration notes say how to use each view, with the port budgets from release-1 (`make port-budgets`).
 
 ## Layout of the repository
 
@@ -131,6 +140,7 @@ the bad input named.
 | outline at 54% | scripts/outline.tcl (`make outline`) | tests/cases/outline_not_a_database.odb |
 | clock insertion, skew and macro lead | scripts/clock_report.tcl (`make clock-report`) | a database before the tree (3_place of fq12v): FAIL on lead and balance |
 | IR map | scripts/ir_map.py (`make ir-map`) | tests/cases/ir_map_old_header.voltage.csv |
+| port budgets by interface, for the integration notes | scripts/port_budgets.py (`make port-budgets`) | tests/cases/port_budgets_no_insertion.tsv |
 | bench error injection | +fault_refill, +fault_l2_stale, +fault_tree | tests/cases/bench_bad_refill.txt, bench_bad_tree.txt |
 | abstract as a parent reads it | scripts/check_abstract.tcl (`make check-abstract`, also inside `make handoff`) | tests/cases/abstract_no_supply_pins.sed, abstract_pin_wrong_edge.sed, abstract_obstructed_supply.sed |
 | timing models against the block's own timing | scripts/check_timing_model.tcl (`make check-timing-model`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
@@ -156,7 +166,7 @@ signed off.
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
 | `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
 | `make handoff` | GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
-| `make check-abstract`, `make check-timing-model` | the hand-off abstract and timing models against the layout and the block's own timing |
+| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map` | the hand-off abstract and timing models against the layout and the block's own timing |
 | `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
 | `make bench` | the testbench on the RTL through signoff |
