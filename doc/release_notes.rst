@@ -19,9 +19,9 @@ the figures are compared with the record in runs/signoff.csv), then the project'
 SIGNOFF PASS. The layout is the same as that of run route-6, to the figures of the record.
 
 The hand-off set in handoff/ is the one that this build wrote, and the committed views did not change from
-route-6's. Later commits add the release notes, the port-budget report and two steps to the own checks (the
-model check and the IR map). Those ran by hand in the same build and passed (runs/release-1.rst); no whole
-``make signoff`` has yet run with them inside it.
+route-6's. Later commits add these notes and three steps to the own checks of ``make signoff``: the
+model check, the port budgets and the IR map. Those ran by hand in the same build and passed
+(runs/release-1.rst); no whole ``make signoff`` has yet run with them inside it.
 
 Figures of release-1, from the signoff command's report and the own checks:
 
