@@ -448,6 +448,9 @@ can be filled again into a second way once the cache is enabled. Both copies the
 a write to the line would have invalidated the first, so the AND-OR way select returns the right block and a
 snoop clears both. A change of the enable takes effect within four clk cycles after the write is taken.
 
+A change of PARITY_ENABLE, by a write or by cfg_rst_n returning CONTROL to its reset value, also takes effect
+within four clk cycles after the write is taken or after the cfg_clk edge that first samples cfg_rst_n low.
+
 Parity
 ------
 
@@ -506,8 +509,46 @@ register return the value from before the write.
      - [0] TAG_PARITY, [1] MIRROR_PARITY; while set, the next tag (or mirror) row written by a fill gets the
        filled way's parity bit inverted, and the bit then clears itself
 
+   * - 0x14
+     - PARITY_ERROR_LOG
+     - R
+     - [0] VALID, [1] SOURCE, [3:2] WAY, [10:4] SET of the first lookup counted in PARITY_ERRORS since reset or
+       the last clear; other bits read 0. From release 1.1 on
+
 The two counters run on clk and count every clk-cycle event. A counter read returns a value from no more than
 four clk cycles before the read was taken. A clear takes effect within four clk cycles after its write.
+
+PARITY_ERROR_LOG
+----------------
+
+The log tells a failing row from random upsets. It holds the first lookup that adds one to PARITY_ERRORS after
+rst_n or after a CLEAR_PARITY_ERRORS takes effect, and keeps it until the next of those. SOURCE is 0 for the tag
+row of a fetch lookup and 1 for the mirror row of a snoop lookup. WAY is the lowest-numbered valid way with wrong
+parity in that lookup, so an invalid way with wrong parity below it is never logged. SET is the lookup's set
+index, address bits [12:6]. SOURCE names the lookup that found the error, not the macro that went wrong: a fill
+copies the other way of the tag row it read into the mirror row (see Parity), so a tag-row error of a valid way
+can be found first by a snoop lookup and logged with SOURCE 1.
+
+A lookup checks the ways whose valid bit is set at the start of its F2 (or S2) cycle, with PARITY_ENABLE as it
+stands in that cycle. A valid bit cleared in an earlier cycle, by a snoop, a parity error or invalidate-all,
+hides its way, and one cleared in the same cycle does not. A request dropped by a flush makes its lookup only if
+its F2 falls in or before the flush cycle, and a lookup of a squashed request counts as any other.
+
+Lookups are ordered by the cycle in which their row is checked, the F2 of a fetch lookup and the S2 of a snoop
+lookup. When a fetch lookup and a snoop lookup both find an error in the cycle that is logged, the fetch lookup
+is logged. For example, a fetch to set 5 and a snoop to set 9 that both meet a bad valid way in one cycle, with
+VALID low, log VALID 1, SOURCE 0 and SET 5, and PARITY_ERRORS grows by two.
+
+In every other respect the log follows PARITY_ERRORS. The lookups that count are the same, including those of
+squashed requests and those made while the cache is disabled, and none counts with PARITY_ENABLE low. A read
+returns the log from no more than four clk cycles before the read was taken. rst_n and a clear set every bit to
+0, and a clear acts on the log in the same clk cycle as on the counter, so a lookup whose error falls in that
+cycle is logged exactly when it is counted after the clear. A read taken five or more cfg_clk cycles after the
+clear's write was taken returns a value from after the clear, so software waits that long before it reads the
+log, or PARITY_ERRORS, after a clear. cfg_rst_n leaves the log as it is. A write to 0x14
+gets OKAY and has no effect, as a write to PARITY_ERRORS does.
+
+Release 1.0 has no PARITY_ERROR_LOG, and its slave answers 0x14 with SLVERR.
 
 Resets
 ------
@@ -520,12 +561,12 @@ line is invalid afterwards, every queue is empty, and outstanding requests, miss
 response, refill or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset
 its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. The first
 request may be taken in the cycle after the first edge that samples rst_n high. CONTROL keeps its value. The two
-counters and the ERROR_INJECT bits are core-domain state, kept beside the events they serve, so they clear.
+counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside the events they serve, so they clear.
 
 cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
 axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
-then follows, and the cache keeps running. The counters and ERROR_INJECT, being core-domain state, keep their
-values. A command taken in the cycle that first samples cfg_rst_n low may be lost or may still act once.
+then follows, and the cache keeps running. The counters, PARITY_ERROR_LOG and ERROR_INJECT, being core-domain state,
+keep their values. A command taken in the cycle that first samples cfg_rst_n low may be lost or may still act once.
 
 Requests that meet
 ------------------
@@ -562,3 +603,7 @@ Requests that meet
      - as under Resets; CONTROL keeps its value, the counters and ERROR_INJECT clear
    * - cfg_rst_n alone
      - CONTROL returns to its reset value; fetch, miss and snoop traffic continue
+   * - parity errors in a fetch lookup and a snoop lookup in one cycle
+     - both are counted; with PARITY_ERROR_LOG.VALID low the fetch lookup is logged
+   * - CLEAR_PARITY_ERRORS taking effect in the cycle in which a parity error is counted
+     - the error is counted and logged after the clear

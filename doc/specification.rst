@@ -669,6 +669,65 @@ The RTL was frozen at commit d2ef5ff, with FQ_DEPTH 12. From then on an RTL chan
 a review finding or a failing test, and it joins the review table in the design review document with the run
 that calls for it. The outline in Floorplan was measured on this netlist.
 
+Release 1.1: the parity error log
+----------------------------------
+
+Release 1.1 adds one read-only register, PARITY_ERROR_LOG at offset 0x14, which holds the set, way and source of
+the first parity error counted since reset or the last clear (interface document, section PARITY_ERROR_LOG). A
+failing row then shows up as the same set and way after every clear, while random upsets scatter. Release 1.0
+is signed off and handed off, so the register goes in as a functional ECO on release 1.0's final database, and
+release 1.0's RTL, flow scripts and layout stay as they are.
+
+In the RTL (eco/rtl.patch) l1i_snoop gives out its vector of valid ways with wrong mirror parity, and l1i_csr
+registers, beside the two error flags that feed PARITY_ERRORS, the lookup that an error in this cycle would log:
+the set and the lowest valid bad way of the fetch lookup if it has an error, else those of the snoop lookup. The
+log takes that registered lookup at the same clk edge at which the counter adds its increment, and a clear acts
+on both at one edge. A clear therefore drops the log but keeps a registered error, exactly as the counter keeps
+its increment, and an error is logged exactly when it is counted. The log holds 11 flops and the registered
+lookup 10. The read multiplexer on cfg_clk gains the log, and offset 0x14 becomes mapped for reads and writes.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+``make eco-source`` applies the patches in eco/ to a copy of rtl/ and tb/ under build/eco/source. The copy is
+synthesized with the flow's own script and settings. eco/netlist_patch.py then compares the two synthesized
+netlists. No tool computes a functional patch, and synthesis of the changed RTL gives gates and nets new names
+and a different structure in places, so the script matches nets by function. Both netlists are simulated on the
+same 65,536 random values of every port, register output and macro output, a third of them leaning to 0 and a
+third to 1 so that a decode of one register address is met often. A net of the patched netlist whose values
+some net of the base netlist carries is taken as that net. Registers keep their names, so a register whose input
+differs in value, or whose input cone reaches a new register, is a changed register. The cones of new and
+changed registers are copied down to matched nets. Random values cannot prove a match, so signoff's equivalence
+check of the final netlist against the patched synthesis is the proof.
+
+For this change the script finds 21 new flops, 13 changed register inputs (axi_rdata[10:0], axi_rresp[1] and
+axi_bresp[1]) and 259 gates to copy, out of 37,637 in the patched netlist. The ECO stage (eco/apply.tcl) then
+works on release 1.0's final database.
+
+* It creates the copied gates and the new flops, the flops as the scan flop of their size, and moves the 13
+  register inputs to their new cones. A start cell whose outputs then drive nothing only fed an old cone and is
+  removed, and so are its inputs' drivers in turn.
+* New cells are placed at the mean of their placed neighbours' pins and legalized with every start cell locked,
+  so no start cell moves.
+* Each new flop takes the clock leaf net and the scan enable net of the nearest start flop on clk with no clock
+  gate on its path, and joins the scan chain right after that flop. Neighbours on the chain then share their whole
+  clock path, as the tree order of every chain requires (see Clocks, resets and modes), and the flop's insertion
+  delay is that leaf's.
+* Repair works on new cells and the nets that only they load, and on the 13 rewired inputs, which need the hold
+  buffers that their old cones had. No start cell is resized, which the stage checks.
+* The touched nets are routed again by the detailed router, fillers are placed again, and the flow's final
+  steps write the GDS and the final netlist.
+
+The ECO has its own sign-off configuration, signoff/omolon_l1i_eco.toml, with the same locked limits and power
+settings. Its [frozen] table starts from release 1.0's final database and keeps the ports, the pins, their
+order, the outline and the place of every start cell. The removed dead cells are the exceptions. In shift mode
+its constraints time scan_en as an ordinary input at the shift clock, where release 1.0 held it by case analysis
+(design review, finding H3).
+
+The goals bound the ECO's size from the patch. Cells added are at most 350: the 280 cells of the patch, and at
+most two repair buffers for each of the 34 new or rewired register inputs. Cells removed are at most 60, about
+four for each of the 13 old cones (its gates and their hold buffers). No start cell may be resized or moved.
+
 Main sizes and margins
 ----------------------
 
