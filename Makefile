@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 all: final
 
 include flow.mk
+include eco.mk
 -include handoff.mk
 
 # RTL and bench
@@ -22,8 +23,9 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the flow to GDS, the signoff command and the project's own checks
-signoff: final handoff
+# Whole sign-off: the flow to GDS, release 1.1's ECO on it, the signoff command
+# and the project's own checks, for both
+signoff: final handoff eco-final handoff-eco
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) RUN_NAME="$(RUN_NAME)" bash scripts/signoff.sh
 
 clean:

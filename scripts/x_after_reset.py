@@ -23,14 +23,15 @@ def fail(message):
     sys.exit(1)
 
 
-def design_files():
-    design = ROOT / "design.json"
+def design_files(design):
     if design.exists():
         try:
             files = json.loads(design.read_text())["files"]
         except (ValueError, KeyError, TypeError) as error:
-            fail(f"design.json has no readable file list ({error})")
+            fail(f"{design} has no readable file list ({error})")
         return [ROOT / name for name in files]
+    if design != ROOT / "design.json":
+        fail(f"{design} is missing")
     found = sorted((ROOT / "rtl").glob("*.sv"))
     return sorted(found, key=lambda path: not path.name.endswith("_pkg.sv"))
 
@@ -53,6 +54,8 @@ def top_ports(files):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", type=Path, nargs="+", help="RTL files in place of design.json's")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose RTL is checked, such as release 1.1's eco/design.json")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "dft" / "x_after_reset")
     parser.add_argument("--reset-cycles", type=int, default=10)
     parser.add_argument("--timeout", type=int, default=600)
@@ -61,7 +64,7 @@ def main():
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             fail(f"{tool} is not installed")
-    files = [path.resolve() for path in (arguments.rtl or design_files())]
+    files = [path.resolve() for path in (arguments.rtl or design_files(arguments.design))]
     for model in MODELS:
         if (ROOT / model).resolve() not in files:
             files.append((ROOT / model).resolve())
