@@ -51,6 +51,23 @@ step port-budgets make --no-print-directory port-budgets PORT_BUDGETS_RUN="${RUN
 step ir-map make --no-print-directory ir-map
 step margins python3 scripts/timing_margins.py build/signoff/omolon_l1i --output build/signoff-own/timing_margins.rst
 
+# Release 1.1: the ECO of release 1.0's layout, judged by its own configuration
+eco=build/flow/results/asap7/omolon_l1i/eco
+step eco-signoff signoff_step build/signoff-own/eco_signoff.log signoff/omolon_l1i_eco.toml -j "$jobs" ${SIGNOFF_ARGS:-}
+step eco-scan-shift python3 scripts/scan_shift_sim.py "$eco/6_final.v" "$eco/scan_chains.txt" \
+  --work build/signoff-own/eco_scan_shift_sim
+step eco-reset-x python3 scripts/x_after_reset.py --design eco/design.json --work build/signoff-own/eco_x_after_reset
+step eco-floorplan make --no-print-directory check-floorplan CHECK_ODB="$eco/6_final.odb"
+step eco-cells python3 scripts/cell_count.py "$eco/6_final.odb"
+step eco-slvt-share python3 scripts/vt_share.py "$eco/6_final.odb"
+step eco-clocks make --no-print-directory clock-report FLOW_VARIANT=eco CLOCK_STAGE=6_final
+step eco-timing-model make --no-print-directory check-timing-model-eco
+step eco-ir-map make --no-print-directory ir-map-eco
+step eco-manifest make --no-print-directory check-manifest HANDOFF_MANIFEST=handoff/release-1.1/MANIFEST \
+  HANDOFF_DIR=build/handoff-eco
+step eco-margins python3 scripts/timing_margins.py build/signoff/omolon_l1i-eco \
+  --output build/signoff-own/eco_timing_margins.rst
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
