@@ -3,17 +3,33 @@
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_AFTER ?= $(FINAL_STAMP)
 HANDOFF_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_CORNERS = slow fast
-HANDOFF_VIEWS = omolon_l1i.gds omolon_l1i.v omolon_l1i.phys.v omolon_l1i.lef omolon_l1i.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),omolon_l1i_$(corner).lib) func.sdc shift.sdc pin_order.txt scan_chains.txt
+
+# Release 1.0's set keeps its views: the functional models and the project's
+# own SDCs. Release 1.1's set (handoff-eco) adds the shift models and takes its
+# SDCs as the stand-alone ones, written for each mode and corner.
+HANDOFF_MODES ?= func
+HANDOFF_SDC_func ?= $(FLOW_ROOT)/constraints/func.sdc
+HANDOFF_SDC_shift ?= $(FLOW_ROOT)/constraints/shift.sdc
+HANDOFF_SDC_COPIES ?= func.sdc shift.sdc
+HANDOFF_VIEWS = omolon_l1i.gds omolon_l1i.v omolon_l1i.phys.v omolon_l1i.lef omolon_l1i.spef pin_order.txt \
+  scan_chains.txt $(HANDOFF_SDC_COPIES) $(foreach corner,$(HANDOFF_CORNERS),omolon_l1i_$(corner).lib \
+  $(foreach mode,$(filter-out func,$(HANDOFF_MODES)),omolon_l1i_$(mode)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(mode)_$(corner).sdc))
+
+# The chains are traced from the database. The flow's chain file of the same
+# database must agree with them, and is handed off as it stands.
+HANDOFF_SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 # Like the flow's stages, the views are redone when their scripts, constraints
 # or the routed block change, not when a new checkout touches their dates.
 HANDOFF_INPUTS = $(addprefix $(FLOW_ROOT)/,flow/handoff_views.tcl flow/handoff_timing_model.tcl \
-  constraints/func.sdc constraints/shift.sdc flow/pin_order.txt \
-  scripts/check_abstract.tcl signoff/omolon_l1i.power.toml)
-HANDOFF_HASH := $(call flow_hash,$(HANDOFF_INPUTS),$(FINAL_HASH) $(HANDOFF_ODB) $(HANDOFF_GDS))
+  flow/handoff_sdc.tcl flow/handoff_gds.py constraints/func.sdc constraints/shift.sdc flow/pin_order.txt \
+  scripts/check_abstract.tcl signoff/omolon_l1i.power.toml) $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+HANDOFF_HASH := $(call flow_hash,$(HANDOFF_INPUTS),$(FINAL_HASH) $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SCAN_CHAINS) \
+  $(HANDOFF_MODES) $(HANDOFF_SDC_COPIES))
 HANDOFF_STAMP := $(HANDOFF_DIR)/.stamp-$(HANDOFF_HASH)
 
 .PHONY: handoff check-abstract outline ir-map
@@ -26,26 +42,58 @@ CHECK_ABSTRACT = ABSTRACT_LEF=$(HANDOFF_DIR)/omolon_l1i.lef PIN_ORDER=$(FLOW_ROO
 
 handoff: $(HANDOFF_STAMP)
 
-$(HANDOFF_STAMP): $(FINAL_STAMP)
+$(HANDOFF_STAMP): $(HANDOFF_AFTER)
 	rm -rf $(HANDOFF_DIR)/.stamp-* $(HANDOFF_DIR)/work $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_DIR)/work
-	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/omolon_l1i.gds
-	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/
-	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/flow/pin_order.txt $(HANDOFF_DIR)/
+	python3 $(FLOW_ROOT)/flow/handoff_gds.py $(HANDOFF_GDS) $(HANDOFF_DIR)/omolon_l1i.gds
+	cp $(FLOW_ROOT)/flow/pin_order.txt $(addprefix $(FLOW_ROOT)/constraints/,$(HANDOFF_SDC_COPIES)) $(HANDOFF_DIR)/
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RCX_RULES=$(HANDOFF_RCX_RULES) \
+	  HANDOFF_ROOT=$(FLOW_ROOT) HANDOFF_SCAN_CHAINS=$(HANDOFF_SCAN_CHAINS) \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_DIR)/omolon_l1i.spef HANDOFF_WORK=$(HANDOFF_DIR)/work \
-	    HANDOFF_LIB=$(HANDOFF_DIR)/omolon_l1i_$$corner.lib \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing_model.tcl RUN_LOG_NAME_STEM=handoff_model_$$corner \
-	    || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  model=omolon_l1i; sdc=$(HANDOFF_SDC_func); \
+	  test $$mode = func || { model=omolon_l1i_$$mode; sdc=$(HANDOFF_SDC_shift); }; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$$sdc \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/omolon_l1i.spef HANDOFF_WORK=$(HANDOFF_DIR)/work HANDOFF_ROOT=$(FLOW_ROOT) \
+	      HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$${mode}_$$corner.sdc HANDOFF_NETLIST=$(HANDOFF_DIR)/omolon_l1i.v \
+	      HANDOFF_DESIGN=omolon_l1i \
+	      $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$corner \
+	      || exit 1; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) \
+	      HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(HANDOFF_DIR)/omolon_l1i.spef \
+	      HANDOFF_WORK=$(HANDOFF_DIR)/work HANDOFF_LIB=$(HANDOFF_DIR)/$${model}_$$corner.lib \
+	      $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing_model.tcl \
+	      RUN_LOG_NAME_STEM=handoff_model_$${mode}_$$corner || exit 1; \
+	  done; \
 	done
 	$(CHECK_ABSTRACT)
 	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	touch $@
+
+# Release 1.1: the views of the ECO database, in a folder of their own, with
+# the shift models, stand-alone SDCs and the ECO's own sign-off figures
+HANDOFF_ECO_RESULTS ?= $(FLOW_WORK)/results/asap7/omolon_l1i/eco
+HANDOFF_ECO_DIR ?= $(FLOW_ROOT)/build/handoff-eco
+HANDOFF_ECO_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/omolon_l1i-eco
+HANDOFF_ECO_VARS = HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_ODB=$(HANDOFF_ECO_RESULTS)/6_final.odb \
+  HANDOFF_GDS=$(HANDOFF_ECO_RESULTS)/6_final.gds HANDOFF_AFTER=$(HANDOFF_ECO_RESULTS)/6_final.odb \
+  HANDOFF_SCAN_CHAINS= HANDOFF_MODES="func shift" HANDOFF_SDC_shift=$(FLOW_ROOT)/eco/shift.sdc \
+  HANDOFF_SDC_COPIES= TIMING_MODEL_PARASITICS=$(HANDOFF_ECO_SIGNOFF)/parasitics \
+  IR_RUN=$(HANDOFF_ECO_SIGNOFF)/ir IR_DEF=$(HANDOFF_ECO_RESULTS)/6_final.def
+.PHONY: handoff-eco check-timing-model-eco ir-map-eco
+handoff-eco check-timing-model-eco ir-map-eco:
+	test -s $(HANDOFF_ECO_RESULTS)/6_final.odb -a -s $(HANDOFF_ECO_RESULTS)/6_final.gds || \
+	  { echo "$@: no ECO database and GDS in $(HANDOFF_ECO_RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory $(patsubst %-eco,%,$@) $(HANDOFF_ECO_VARS)
+
+# Every view of a set against its manifest
+HANDOFF_MANIFEST ?= $(FLOW_ROOT)/handoff/MANIFEST
+.PHONY: check-manifest
+check-manifest:
+	python3 $(FLOW_ROOT)/scripts/check_manifest.py $(HANDOFF_MANIFEST) --built $(HANDOFF_DIR)
 
 check-abstract: $(HANDOFF_STAMP)
 	$(CHECK_ABSTRACT)
@@ -54,11 +102,16 @@ check-abstract: $(HANDOFF_STAMP)
 TIMING_MODEL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/omolon_l1i/parasitics
 .PHONY: check-timing-model
 check-timing-model: $(HANDOFF_STAMP)
-	TIMING_MODEL_ODB=$(HANDOFF_ODB) TIMING_MODEL_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-	  TIMING_MODEL_SLOW_SPEF=$(TIMING_MODEL_PARASITICS)/SS.spef TIMING_MODEL_FAST_SPEF=$(TIMING_MODEL_PARASITICS)/FF.spef \
-	  TIMING_MODEL_SLOW_LIB=$(HANDOFF_DIR)/omolon_l1i_slow.lib TIMING_MODEL_FAST_LIB=$(HANDOFF_DIR)/omolon_l1i_fast.lib \
-	  TIMING_MODEL_WORK=$(HANDOFF_DIR)/timing_model \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model
+	for mode in $(HANDOFF_MODES); do \
+	  model=omolon_l1i; work=timing_model; sdc=$(HANDOFF_SDC_func); \
+	  test $$mode = func || { model=omolon_l1i_$$mode; work=timing_model_$$mode; sdc=$(HANDOFF_SDC_shift); }; \
+	  TIMING_MODEL_ODB=$(HANDOFF_ODB) TIMING_MODEL_SDC=$$sdc \
+	    TIMING_MODEL_SLOW_SPEF=$(TIMING_MODEL_PARASITICS)/SS.spef TIMING_MODEL_FAST_SPEF=$(TIMING_MODEL_PARASITICS)/FF.spef \
+	    TIMING_MODEL_SLOW_LIB=$(HANDOFF_DIR)/$${model}_slow.lib TIMING_MODEL_FAST_LIB=$(HANDOFF_DIR)/$${model}_fast.lib \
+	    TIMING_MODEL_WORK=$(HANDOFF_DIR)/$$work \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_timing_model.tcl RUN_LOG_NAME_STEM=check_timing_model_$$mode \
+	    || exit 1; \
+	done
 
 # Port budgets by interface and the clock insertion, for the integration
 # notes, from the figures that check-timing-model measured on the block

@@ -32,6 +32,7 @@ set design [$block getName]
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+set mode $::env(HANDOFF_MODE)
 
 # The SDC's driving cells, put back before each sweep point
 set sdc_drivers {}
@@ -581,7 +582,9 @@ $ports finish
 set library [lindex [get_libs *] 0]
 set conditions [$library default_operating_conditions]
 set voltage [format %.3f [$conditions voltage]]
-set lines [list "library (${design}_$corner) \{" \
+# The functional models keep the library names of release 1.0.
+set library_name [expr { $mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner" }]
+set lines [list "library ($library_name) \{" \
   "  delay_model : table_lookup;" \
   "  time_unit : \"1ps\";" \
   "  capacitive_load_unit (1, ff);" \

@@ -154,14 +154,107 @@ set lef_file [open $out/$design.lef w]
 puts $lef_file [join [concat $header $lef [list "END $design" "" "END LIBRARY"]] "\n"]
 close $lef_file
 
-# Parasitics
-# The kit's extraction rules hold a single model (index 0), so there is one
-# SPEF for every corner, as in sign-off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
-write_spef $out/$design.spef
-if { ![file exists $out/$design.spef] || [file size $out/$design.spef] == 0 } {
-  utl::error FLW 964 "No parasitics were extracted from $::env(HANDOFF_ODB); is it routed?"
+# Scan chains
+# Traced from each scan_in through the SI pins, buffers included, to its
+# scan_out, since an ECO adds flops to the chains. A chain file that the flow
+# wrote for this database must list the same chains, and it is then handed off
+# as it stands.
+proc scan_stops { net } {
+  set stops {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![$iterm isInputSignal] } {
+      continue
+    } elseif { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI" } {
+      lappend stops [list flop $inst]
+    } elseif { [string match BUF* $master] || [string match HB* $master] } {
+      lappend stops {*}[scan_stops [[$inst findITerm Y] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [string match {scan_out*} [$bterm getName]] } {
+      lappend stops [list port [$bterm getName]]
+    }
+  }
+  return $stops
 }
 
-utl::info FLW 960 "Wrote $design.v, $design.phys.v, $design.lef and $design.spef to $out"
+proc clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { [$net getBTermCount] == 0 } {
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm CLK]
+    if { $input eq "NULL" } {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set chain_lines {}
+set instance_count [llength [$block getInsts]]
+for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr chain } {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while { [llength $flops] <= $instance_count } {
+    set stops [scan_stops $net]
+    if { [llength $stops] != 1 } {
+      utl::error FLW 970 "Scan chain $chain has [llength $stops] stops after [llength $flops] flops"
+    }
+    lassign [lindex $stops 0] kind stop
+    if { $kind eq "port" } {
+      break
+    }
+    lappend flops $stop
+    set net [[$stop findITerm QN] getNet]
+  }
+  if { $stop ne "scan_out\[$chain\]" || ![llength $flops] } {
+    utl::error FLW 971 "Scan chain $chain ends at $stop after [llength $flops] flops"
+  }
+  lappend chain_lines "chain $chain [clock_port [lindex $flops 0]] [llength $flops]"
+  foreach flop $flops {
+    lappend chain_lines [$flop getName]
+  }
+}
+
+set odb_name [string map [list $::env(HANDOFF_ROOT)/ ""] $::env(HANDOFF_ODB)]
+if { $::env(HANDOFF_SCAN_CHAINS) ne "" } {
+  set flow_file [open $::env(HANDOFF_SCAN_CHAINS)]
+  set flow_lines [lsearch -all -inline -not [split [string trimright [read $flow_file] \n] \n] #*]
+  close $flow_file
+  if { $flow_lines ne $chain_lines } {
+    utl::error FLW 972 "$::env(HANDOFF_SCAN_CHAINS) does not list the chains of $odb_name"
+  }
+  file copy -force $::env(HANDOFF_SCAN_CHAINS) $out/scan_chains.txt
+} else {
+  set chain_file [open $out/scan_chains.txt w]
+  puts $chain_file "# Written by flow/handoff_views.tcl: $design scan chains of $odb_name, each from scan_in to scan_out"
+  puts $chain_file [join $chain_lines \n]
+  close $chain_file
+}
+
+# Parasitics
+# The kit's extraction rules hold a single model (index 0), so there is one
+# SPEF for every corner, as in sign-off. Its date line is fixed, so that the
+# file changes only with the layout.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+write_spef $out/$design.spef.dated
+if { ![file exists $out/$design.spef.dated] || [file size $out/$design.spef.dated] == 0 } {
+  utl::error FLW 964 "No parasitics were extracted from $::env(HANDOFF_ODB); is it routed?"
+}
+set dated [open $out/$design.spef.dated]
+set spef [open $out/$design.spef w]
+fconfigure $dated -translation binary
+fconfigure $spef -translation binary
+for { set count 0 } { $count < 20 && [gets $dated line] >= 0 } { incr count } {
+  puts $spef [regsub {^\*DATE .*} $line {*DATE "0"}]
+}
+fcopy $dated $spef
+close $dated
+close $spef
+file delete $out/$design.spef.dated
+
+utl::info FLW 960 "Wrote $design.v, $design.phys.v, $design.lef, scan_chains.txt and $design.spef to $out"

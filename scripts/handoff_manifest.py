@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the hand-off's text views into handoff/ and write its manifest."""
+"""Copy the text views of a hand-off set beside its manifest and write the manifest."""
 
 import argparse
 import hashlib
@@ -13,8 +13,12 @@ COMMITTED = (
     "omolon_l1i.lef",
     "omolon_l1i_slow.lib",
     "omolon_l1i_fast.lib",
-    "func.sdc",
-    "shift.sdc",
+    "omolon_l1i_shift_slow.lib",
+    "omolon_l1i_shift_fast.lib",
+    "func_slow.sdc",
+    "func_fast.sdc",
+    "shift_slow.sdc",
+    "shift_fast.sdc",
     "pin_order.txt",
     "scan_chains.txt",
     "ir/VDD.ir.png",
@@ -31,17 +35,21 @@ CONTENTS = {
     "omolon_l1i.lef": "abstract: signal pins, VDD and VSS on the M8 and M9 straps, obstructions on M1 to M9",
     "omolon_l1i_slow.lib": "timing model, SS corner, func mode",
     "omolon_l1i_fast.lib": "timing model, FF corner, func mode",
-    "func.sdc": "constraints, functional mode",
-    "shift.sdc": "constraints, scan shift mode",
+    "omolon_l1i_shift_slow.lib": "timing model, SS corner, scan shift mode",
+    "omolon_l1i_shift_fast.lib": "timing model, FF corner, scan shift mode",
+    "func_slow.sdc": "constraints, functional mode, port delays resolved at SS",
+    "func_fast.sdc": "constraints, functional mode, port delays resolved at FF",
+    "shift_slow.sdc": "constraints, scan shift mode, port delays resolved at SS",
+    "shift_fast.sdc": "constraints, scan shift mode, port delays resolved at FF",
     "pin_order.txt": "pin order of the north and west edges",
     "scan_chains.txt": "scan chains, scan_in to scan_out",
     "ir/VDD.ir.png": "static IR drop of VDD at virus power",
     "ir/VSS.ir.png": "static IR drop of VSS at virus power",
     "ir/summary.txt": "worst static drop of each rail, in the north band and in the data row (make ir-map)",
-    "omolon_l1i.gds": "layout",
+    "omolon_l1i.gds": "layout, dates cleared",
     "omolon_l1i.v": "netlist, logic cells only",
     "omolon_l1i.phys.v": "netlist with fillers, taps and supply pins, for LVS",
-    "omolon_l1i.spef": "parasitics, one extraction for every corner",
+    "omolon_l1i.spef": "parasitics, one extraction for every corner, fixed date line",
 }
 
 
@@ -55,8 +63,9 @@ def sha256(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("views", type=Path, help="folder that make handoff wrote")
-    parser.add_argument("--out", type=Path, default=Path("handoff"))
+    parser.add_argument("views", type=Path, help="folder that make handoff or make handoff-eco wrote")
+    parser.add_argument("--out", type=Path, required=True, help="folder of the set, such as handoff/release-1.1")
+    parser.add_argument("--make", default="handoff", help="make target that writes the views")
     parser.add_argument("--run", required=True, help="run whose layout the views are of")
     parser.add_argument("--commit", required=True, help="commit whose make handoff wrote the views")
     args = parser.parse_args()
@@ -82,8 +91,8 @@ def main():
     lines = [
         "# Hand-off set of omolon_l1i. Written by scripts/handoff_manifest.py; do not edit.",
         f"# Views of the layout of run {args.run}, written by make handoff on commit {args.commit}.",
-        "# Rebuild them with make handoff (build/handoff/);",
-        "# committed views lie beside this file, built ones stay in build/handoff/.",
+        f"# Rebuild them with make {args.make} ({args.views}/);",
+        f"# committed views lie beside this file, built ones stay in {args.views}/.",
         "#",
         f"# {'file':<{width}}  {'where':<9}  {'bytes':>11}  sha256  contents",
     ]
