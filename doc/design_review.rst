@@ -341,3 +341,139 @@ of commit 557b7c2, which have not changed since.
 R14 rests on the placed trials (runs trial-3 and trial-6); R11, R12 and R13 were judged again by the whole
 sign-off of the routed layout (runs route-2, route-3, eco-1, eco-2, route-4 and route-5). R13's macro powers are
 set in the sign-off configuration from Liberty's 2.43 mW a macro, read with report_power on the placed database.
+
+Release 1.1: the parity error location register
+------------------------------------------------
+
+The change request for PARITY_ERROR_LOG was reviewed once before it was filed, by one reviewer with the
+requirements and the interface document, looking at the ports, at races and mode changes, and at the ECO
+procedure (findings E1 to E6). Before any RTL the change had the project's own review by a reviewer who had only
+the requirements, release 1.0's interface document and the change (C1 to C5). H1 to H4 came from reading release
+1.0's hand-off set as an integrator would. Every fix is in the interface document, the specification or the
+hand-off writers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - A squashed fill leaves an invalid way with wrong tag parity below a valid way with wrong parity. One error
+       is counted, for the valid way, but "the lowest-numbered way with wrong parity" logs the invalid one.
+     - high
+     - WAY is the lowest-numbered valid way with wrong parity in the lookup.
+     - parity_log run, invalid bad way below a valid bad way
+     - passes on the patched RTL and on release 1.1's netlists (bench and gatesim, run eco-log-2)
+   * - E2
+     - A fetch and a snoop to one set check their rows in one cycle with errors in both. With no rule for the cycle
+       in which a count is added, two correct designs log different lookups.
+     - medium
+     - Lookups are ordered by the cycle in which their row is checked, a fetch's F2 and a snoop's S2, and the
+       fetch is logged on a tie.
+     - parity_log run, fetch and snoop errors in one cycle
+     - passes: the fetch is logged and PARITY_ERRORS grows by two (run eco-log-2)
+   * - E3
+     - After a clear, one design reads 0 and another keeps the old fields with VALID low.
+     - medium
+     - rst_n and a clear set every bit to 0.
+     - parity_log run, read after a clear
+     - passes: every bit reads 0 (run eco-log-2)
+   * - E4
+     - Release 1.1 adds flops to the scan chains, so a handoff/ holding release 1.1's views fails release 1.0's
+       [[rebuilt]], and release 1.0's configuration may not change.
+     - high
+     - handoff/ keeps release 1.0's set; release 1.1's set goes into handoff/release-1.1/ under the ECO
+       configuration's [[rebuilt]].
+     - make signoff, both configurations
+     - handoff/ keeps release 1.0's set, and release 1.0's rebuilt passes 5 of 5 with the new hand-off writers; release 1.1's set passes its own rebuilt (run eco-log-2)
+   * - E5
+     - Equivalence listed among "goals or own checks" invites a checker of the project's own for what signoff's
+       equiv already checks.
+     - medium
+     - Equivalence is signoff's equiv with files.synth set to the resynthesized patched netlist; the own targets
+       are goals on the frozen check's figures.
+     - signoff equiv and goals of the ECO configuration
+     - equiv proves every register and output; 8 macro inputs, the tag rows' parity bits, stay undecided and stand in signoff/pending; goals pass (run eco-log-2)
+   * - E6
+     - New flops put on the chains in placement order go against the clock-tree order of every chain, which cost
+       about 5,000 hold buffers in an earlier run.
+     - low
+     - Each new flop joins its chain right after the start flop whose clock leaf it takes.
+     - the ECO's run record, hold buffers added
+     - the ECO added 6 delay cells for hold in all, against about 5,000 that placement order once cost the whole block (run eco-log-2)
+   * - C1
+     - The log holds an old entry. A clear is written and acknowledged, and a read of 0x14 taken two cfg_clk cycles
+       after the write may still return the old set and way, since the clear takes effect within four clk cycles
+       and a read may be four clk cycles old. Software that clears and then reads sees a false repeat.
+     - medium
+     - A read taken five or more cfg_clk cycles after the clear's write returns a value from after the clear, and
+       software waits that long. The same holds for PARITY_ERRORS. No hardware change.
+     - parity_log run, read five cfg_clk cycles after a clear
+     - passes: a read taken five cfg_clk cycles after a clear returns 0 (run eco-log-2)
+   * - C2
+     - A snoop clears way 1 of set 0x25 in S2 in cycle a+1, and a fetch of that set has its F2 in a+2 with way 1's
+       tag parity wrong. A design that reads the valid bits in F1 counts and logs the error, and one that reads
+       them in F2 does not.
+     - medium
+     - A lookup checks the ways whose valid bit is set at the start of its F2 (or S2) cycle; a clear in an
+       earlier cycle hides the way and one in the same cycle does not. This is what release 1.0 does.
+     - interface document, section PARITY_ERROR_LOG; the random runs against the model
+     - text only; the RTL already reads the valid bits so, and the random runs pass against the model
+   * - C3
+     - A request taken in cycle a is flushed at the edge that ends a+1, before its F2. One design drops its
+       lookup and counts nothing, another makes the lookup and counts and logs an error.
+     - medium
+     - A request dropped by a flush makes its lookup only if its F2 falls in or before the flush cycle. This is
+       what release 1.0 does.
+     - interface document, section PARITY_ERROR_LOG; the flush and random runs against the model
+     - text only; the RTL already drops such lookups, and the flush and random runs pass against the model
+   * - C4
+     - A tag-row error of a valid way is copied into the mirror row by a fill of the other way of the row, and a
+       snoop then logs it with SOURCE 1, which points field service at the mirror macro.
+     - low
+     - SOURCE names the lookup that found the error, not the macro that went wrong, and the interface document
+       says how a tag-row error reaches the mirror row.
+     - interface document, section PARITY_ERROR_LOG
+     - no hardware change
+   * - C5
+     - No bound is given for when a change of PARITY_ENABLE takes effect, so a bench cannot decide whether an
+       error found ten cycles after the enable is cleared is logged.
+     - low
+     - A change of PARITY_ENABLE, by a write or by cfg_rst_n, takes effect within four clk cycles, as for
+       CACHE_ENABLE, and a lookup uses the value of its F2 (or S2) cycle.
+     - parity_log run, PARITY_ENABLE low
+     - passes: nothing logged or counted with PARITY_ENABLE low (run eco-log-2)
+   * - H1
+     - The hand-off SDCs source the sign-off installation's helper by its absolute path, so an integrator cannot
+       read them.
+     - medium
+     - Release 1.1's hand-off SDCs stand alone, with the port delays resolved to numbers for its layout and a
+       line saying what they were computed from. constraints/ keeps the helper.
+     - flow/handoff_sdc.tcl reads each SDC back in a fresh sta session
+     - every port delay equal, for both modes at both corners (run eco-log-2)
+   * - H2
+     - The GDS and SPEF carry their write dates, so their digests change with every build and the manifest cannot
+       confirm a rebuild.
+     - medium
+     - Both are written with a fixed date, and an own check holds every view to the manifest's sha256.
+     - scripts/check_manifest.py (make check-manifest), tests/cases/manifest_changed_digest.txt
+     - release 1.1's 18 views match their manifest; the changed digest fails; two builds of one database gave the same GDS and SPEF digests
+   * - H3
+     - scan_en is held by case analysis in both modes, so its buffer tree to every scan multiplexer and clock-gate
+       test enable is never timed, and the timing models give it no arc.
+     - medium
+     - The ECO configuration's shift mode times scan_en as an ordinary input at the shift clock (eco/shift.sdc),
+       and the integration notes give its budget. Release 1.0 keeps its constraints.
+     - signoff slack of the ECO configuration, shift mode
+     - met in shift at SS, TT and FF; the worst check from scan_en leaves 5.06 ns (run eco-log-2)
+   * - H4
+     - The timing models cover the functional mode only.
+     - medium
+     - Release 1.1 hands off a shift pair as well, written one corner a session from the shift SDC, with scan_en's setup and hold arcs.
+     - scripts/check_timing_model.tcl for both pairs (make check-timing-model-eco)
+     - both pairs within 2 ps or 2% at slow and fast (run eco-log-2)

@@ -236,6 +236,37 @@ the IR map from the last sign-off run.
 The fakerams have typical-only timing and power views, so timing and power figures near the macros are
 estimates, and so is the Liberty model that rests on them.
 
+Release 1.1 hand-off set
+------------------------
+
+Release 1.1 is release 1.0's layout with PARITY_ERROR_LOG added by functional ECO, so its pins, pin order,
+outline and abstract are release 1.0's, and its LEF is the same file. ``make handoff-eco`` writes its views from
+the ECO database into build/handoff-eco/, and handoff/release-1.1/ holds the committed ones with their MANIFEST.
+The set differs from release 1.0's in four ways.
+
+* The SDCs stand alone (design review, finding H1). There is one for each mode and corner, func_slow.sdc,
+  func_fast.sdc, shift_slow.sdc and shift_fast.sdc, in ps and fF with propagated clocks. Each port delay already
+  holds the mean register clock arrival of this layout at its corner, the late arrival in -max and the early one
+  in -min, so it counts from the clock edge at the port and needs no other file. The first line names the
+  database and the project SDC it was written from (flow/handoff_sdc.tcl). ``make handoff-eco`` reads each back
+  in a fresh sta session with the hand-off netlist and SPEF, and every port delay must be the same as with the
+  project's SDC.
+* The GDS and SPEF carry no write date (H2). The GDS is the flow's stream with the dates of the library and its
+  structures cleared (flow/handoff_gds.py), and the SPEF's date line reads ``*DATE "0"``, so two builds of one
+  database give the same sha256. ``make check-manifest HANDOFF_MANIFEST=handoff/release-1.1/MANIFEST
+  HANDOFF_DIR=build/handoff-eco`` (scripts/check_manifest.py) holds every view, committed or built, to its size
+  and sha256. Release 1.0's manifest keeps the dated digests, which no rebuild can give.
+* scan_en is timed in shift (H3). Release 1.0 held it at 1 by case analysis in both modes, so its buffer tree
+  was never timed. Release 1.1's shift constraints (eco/shift.sdc) time it like the other test inputs, 4 ns from
+  the tester's edge, at every scan multiplexer and every clock gate's test enable. Its tree takes 0.54 ns from
+  the port to the farthest clock gate at SS, and the worst check from scan_en leaves 5.06 ns in run eco-log-2. The
+  parent's budget for scan_en is therefore the shift mode's 4 ns, like scan_in's. In functional mode it stays at
+  0 by case analysis.
+* The timing models come in two pairs (H4), omolon_l1i_slow.lib and omolon_l1i_fast.lib in functional mode and
+  omolon_l1i_shift_slow.lib and omolon_l1i_shift_fast.lib in shift, each corner written in a session of its own.
+  The shift pair carries scan_en's setup and hold arcs against clk, which the functional pair has no use for,
+  and ``make check-timing-model-eco`` holds both pairs to the block's own timing within 2 ps or 2%.
+
 Timing at the ports
 -------------------
 

@@ -710,11 +710,16 @@ works on release 1.0's final database.
 * New cells are placed at the mean of their placed neighbours' pins and legalized with every start cell locked,
   so no start cell moves.
 * Each new flop takes the clock leaf net and the scan enable net of the nearest start flop on clk with no clock
-  gate on its path, and joins the scan chain right after that flop. Neighbours on the chain then share their whole
-  clock path, as the tree order of every chain requires (see Clocks, resets and modes), and the flop's insertion
-  delay is that leaf's.
+  gate on its path, at most two new flops to a leaf, and joins the scan chain right after that flop. Neighbours
+  on the chain then share their whole clock path, as the tree order of every chain requires (see Clocks, resets
+  and modes), and the flop's insertion delay is that leaf's. A delay cell that served only the old link drives
+  nothing then and is removed.
+* Every start net that the new cells read feeds them through one new buffer, tapped from the buffered copy of
+  that net whose driver lies nearest them, so a start path sees one buffer input more and not a cone. The snoop's
+  set bits, for example, come from the squash_line flops, which start the block's critical path.
 * Repair works on new cells and the nets that only they load, and on the 13 rewired inputs, which need the hold
-  buffers that their old cones had. No start cell is resized, which the stage checks.
+  buffers that their old cones had. Rounds of one delay cell per input within 10 ps of hold follow, judged on
+  the start database's extracted wires. No start cell is resized, which the stage checks.
 * The touched nets are routed again by the detailed router, fillers are placed again, and the flow's final
   steps write the GDS and the final netlist.
 
@@ -724,9 +729,15 @@ order, the outline and the place of every start cell. The removed dead cells are
 its constraints time scan_en as an ordinary input at the shift clock, where release 1.0 held it by case analysis
 (design review, finding H3).
 
-The goals bound the ECO's size from the patch. Cells added are at most 350: the 280 cells of the patch, and at
-most two repair buffers for each of the 34 new or rewired register inputs. Cells removed are at most 60, about
-four for each of the 13 old cones (its gates and their hold buffers). No start cell may be resized or moved.
+The goals bound the ECO's size from the patch, on the frozen check's figures.
+
+* Cells added, at most 612: the 280 cells of the patch, one tap buffer for each of the 264 start nets that the
+  patch reads, and at most two delay cells for each of the 34 new or rewired register inputs.
+* Cells removed, at most 75: the 28 dead gates that eco/netlist_patch.py predicts, at most two hold buffers on
+  each of the 13 old input cones, and at most one delay cell of each of the 21 scan links that a new flop splits.
+* Cells resized and cells moved, none.
+* Nets rerouted, at most 1,768: twice the 884 nets that the stage touches, since the router also redraws
+  neighbours that it must move aside.
 
 Main sizes and margins
 ----------------------

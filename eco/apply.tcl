@@ -441,11 +441,18 @@ proc chain_link { net } {
   return ""
 }
 
+# A leaf takes at most two new flops: ten on one leaf raised its clock slew to
+# 71 ps at TT, over the 60 ps limit (eco-log-1).
+set leaf_load [dict create]
 foreach flop $new_flops {
   lassign [centre $flop] x y
   set best ""
   set best_distance 0
   foreach sibling $siblings {
+    set leaf [[[$sibling findITerm CLK] getNet] getName]
+    if { [dict exists $leaf_load $leaf] && [dict get $leaf_load $leaf] >= 2 } {
+      continue
+    }
     lassign [centre $sibling] sx sy
     set distance [expr { abs($sx - $x) + abs($sy - $y) }]
     if { $best eq "" || $distance < $best_distance } {
@@ -454,6 +461,7 @@ foreach flop $new_flops {
     }
   }
   set clock_net [[$best findITerm CLK] getNet]
+  dict incr leaf_load [$clock_net getName]
   [$flop findITerm CLK] connect $clock_net
   set enable_net [[$best findITerm SE] getNet]
   [$flop findITerm SE] connect $enable_net

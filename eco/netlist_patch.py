@@ -3,13 +3,14 @@
 
 Both netlists come from the flow's synthesis script, one of release 1.0's RTL
 and one of the patched RTL. Registers, ports and macros keep their names
-between them, while gates and nets do not. Gates of the patched netlist are
-matched to the base netlist by structure, from the named leaves forward: a gate
-matches when a base gate of the same cell has the matched nets on the same
-pins. The fan-in cones of new and changed registers are then copied as far as
-they have no match, and base gates that only fed the old cones are listed as
-dead. The result is a JSON file that flow/eco_patch.tcl applies to the routed
-database, where each base net is found by its driving pin.
+between them, while gates and nets do not, and synthesis restructures freely.
+Nets are therefore matched by value: both netlists are simulated on the same
+random values of their named leaves, and a patched net whose values a base net
+carries stands for that net. The fan-in cones of new and changed registers are
+copied down to matched nets, and base gates that only fed the old cones are
+listed as dead. The result is written as JSON and as Tcl lists that
+eco/apply.tcl applies to the final database, where each base net is found by
+its driving pin.
 """
 
 import argparse

@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - base-2
+     - 3cdfe59
+     - release 1.0 rebuilt on a new machine from an empty build folder, make signoff with every own step inside: SIGNOFF PASS, 31 checks, 12 own steps passed, every figure as release-1's; see record
+     - +15.7
+     - 0
+     - +8.79 (FF)
+     - 0
+     - 0
+     - 7,421
    * - release-1
      - b94b156
      - release 1.0: make signoff with --release from a clean clone and an empty build folder, synthesis to GDS and the hand-off views: SIGNOFF PASS, 31 checks, every own check passed, every figure as route-6's; see record
@@ -276,6 +285,7 @@ Records
 
 .. toctree::
 
+   base-2
    release-1
    route-6
    reroute-1

@@ -60,6 +60,13 @@ reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY 
 [frozen]
 start = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "hold14848", "hold14849", "hold14886", "_88547_", "_88548_", "_88551_", "_88552_", "_88555_", "_88556_",
+  "_88559_", "_88560_", "_88563_", "_88564_", "_88567_", "_88568_", "_88571_", "_88572_", "_88575_",
+  "_88576_", "_88579_", "_88580_", "_88581_", "_88587_", "_88588_", "_88593_", "_88594_", "_88812_",
+  "_88814_", "_91929_", "_91930_", "_91931_", "hold14947"
+]
+reason = "the ECO stage removes start cells whose outputs drive nothing after the 13 changed register inputs moved to their new cones; these 31 are the gates and hold buffers of those inputs' old cones (eco/apply.tcl, section Dead cells), and hold14947 is the delay cell of the scan link that a new flop split, which drove nothing once the next flop's scan input moved to the new flop"
 
 # Release 1.1's hand-off views committed in handoff/release-1.1/, against those that make handoff-eco has just built
 [[rebuilt]]
@@ -81,3 +88,24 @@ built = "build/handoff-eco/scan_chains.txt"
 [[rebuilt]]
 committed = "handoff/release-1.1/pin_order.txt"
 built = "build/handoff-eco/pin_order.txt"
+
+# The ECO's size, from the frozen check's figures (specification, section Release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 612
+
+[[goal]]
+figure = "cells_removed"
+max = 75
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1768

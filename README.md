@@ -93,11 +93,14 @@ Open, and left as they are:
   to 6, and moving them would change the floorplan after freeze.
 * The fakeram views are typical only, so macro timing, power and IR drop are estimates, and the signoff DRC
   deck samples windows of the die rather than the whole.
-* The three own steps added after release-1 (the model check, the port budgets and the IR map in
-  scripts/signoff.sh) ran by hand in its build and passed, but no whole `make signoff` has run with them inside.
-* The issue of the hand-off asked for the netlists and parasitics to be committed; the requirements keep
-  netlists, GDS and SPEF out of the repository, so they stay built by `make handoff`, with their sha256 in
-  handoff/MANIFEST. The GDS and SPEF carry the date of their writing, so their sha256 changes with each build.
+* The requirements keep netlists, GDS and SPEF out of the repository, so they stay built by `make handoff`,
+  with their sha256 in the manifest. Release 1.0's GDS and SPEF carried the date of their writing, so their
+  digests in handoff/MANIFEST cannot be rebuilt. The hand-off writers now clear the GDS dates and fix the SPEF's
+  date line, so release 1.1's digests can.
+
+The three own steps added after release-1 (the model check, the port budgets and the IR map) ran inside a whole
+`make signoff` in run `base-2`, which rebuilt release 1.0 on a new machine from an empty build folder: SIGNOFF
+PASS, all twelve own steps passed, and every figure equal to release-1's (runs/base-2.rst).
 
 ## Release 1.0
 
@@ -123,7 +126,8 @@ integration notes say how to use each view, with the port budgets from release-1
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | bad inputs on which each own check is seen to fail, and the planted reroute case |
 | tests/faults/ | the faults that the signoff command plants, each a patch |
-| handoff/ | the committed hand-off views of the last layout and their manifest (scripts/handoff_manifest.py) |
+| handoff/ | release 1.0's committed hand-off views and their manifest, and release 1.1's in handoff/release-1.1/ (scripts/handoff_manifest.py) |
+| eco/ | release 1.1: the RTL and bench patches, its design file, shift constraints and flow settings, the netlist patch script and the ECO stage |
 
 ## Own checks
 
@@ -143,7 +147,8 @@ the bad input named.
 | port budgets by interface, for the integration notes | scripts/port_budgets.py (`make port-budgets`) | tests/cases/port_budgets_no_insertion.tsv |
 | bench error injection | +fault_refill, +fault_l2_stale, +fault_tree | tests/cases/bench_bad_refill.txt, bench_bad_tree.txt |
 | abstract as a parent reads it | scripts/check_abstract.tcl (`make check-abstract`, also inside `make handoff`) | tests/cases/abstract_no_supply_pins.sed, abstract_pin_wrong_edge.sed, abstract_obstructed_supply.sed |
-| timing models against the block's own timing | scripts/check_timing_model.tcl (`make check-timing-model`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
+| timing models against the block's own timing, both pairs of release 1.1 | scripts/check_timing_model.tcl (`make check-timing-model`, `make check-timing-model-eco`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
+| hand-off views against their manifest | scripts/check_manifest.py (`make check-manifest`) | tests/cases/manifest_changed_digest.txt |
 
 scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
 the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
@@ -162,11 +167,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
-| `make signoff` | the flow to GDS and the hand-off views, then `signoff run` and the own checks above (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
-| `make handoff` | GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
-| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map` | the hand-off abstract and timing models against the layout and the block's own timing |
+| `make signoff` | the flow to GDS, release 1.1's ECO on it, the hand-off views of both releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
+| `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-stage`, `make eco-final` | release 1.1: the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, its synthesis with the flow's script, the functional patch between the two netlists (eco/netlist_patch.py), the ECO stage on release 1.0's final database (eco/apply.tcl) and the flow's final steps to its GDS |
+| `make handoff` | release 1.0's set: GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
+| `make handoff-eco` | release 1.1's set in build/handoff-eco/: the same views of the ECO database, with shift-mode models and stand-alone SDCs by mode and corner |
+| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map`, `make check-timing-model-eco`, `make ir-map-eco` | the hand-off abstract and timing models against the layout and the block's own timing, and the IR maps |
+| `make check-manifest` | every view of a set against its manifest (`HANDOFF_MANIFEST`, `HANDOFF_DIR`) |
 | `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
 | `make bench` | the testbench on the RTL through signoff |
