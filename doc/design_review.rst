@@ -462,7 +462,7 @@ hand-off writers.
      - medium
      - Both are written with a fixed date, and an own check holds every view to the manifest's sha256.
      - scripts/check_manifest.py (make check-manifest), tests/cases/manifest_changed_digest.txt
-     - release 1.1's 18 views match their manifest; the changed digest fails; two builds of one database gave the same GDS and SPEF digests
+     - release 1.1's 18 views match their manifest (run eco-log-2); the changed digest fails; two builds from base-2's database gave the same GDS and SPEF digests
    * - H3
      - scan_en is held by case analysis in both modes, so its buffer tree to every scan multiplexer and clock-gate
        test enable is never timed, and the timing models give it no arc.
@@ -470,7 +470,7 @@ hand-off writers.
      - The ECO configuration's shift mode times scan_en as an ordinary input at the shift clock (eco/shift.sdc),
        and the integration notes give its budget. Release 1.0 keeps its constraints.
      - signoff slack of the ECO configuration, shift mode
-     - met in shift at SS, TT and FF; the worst check from scan_en leaves 5.06 ns (run eco-log-2)
+     - met in shift at SS, TT and FF; the worst check from scan_en leaves 5.07 ns (run eco-log-2)
    * - H4
      - The timing models cover the functional mode only.
      - medium

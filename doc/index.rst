@@ -12,3 +12,4 @@ Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on 
    models
    design_review
    release_notes
+   release_notes_1_1

@@ -258,8 +258,8 @@ The set differs from release 1.0's in four ways.
   and sha256. Release 1.0's manifest keeps the dated digests, which no rebuild can give.
 * scan_en is timed in shift (H3). Release 1.0 held it at 1 by case analysis in both modes, so its buffer tree
   was never timed. Release 1.1's shift constraints (eco/shift.sdc) time it like the other test inputs, 4 ns from
-  the tester's edge, at every scan multiplexer and every clock gate's test enable. Its tree takes 0.54 ns from
-  the port to the farthest clock gate at SS, and the worst check from scan_en leaves 5.06 ns in run eco-log-2. The
+  the tester's edge, at every scan multiplexer and every clock gate's test enable. Its tree takes 0.53 ns from
+  the port to the farthest clock gate at SS, and the worst check from scan_en leaves 5.07 ns in run eco-log-2. The
   parent's budget for scan_en is therefore the shift mode's 4 ns, like scan_in's. In functional mode it stays at
   0 by case analysis.
 * The timing models come in two pairs (H4), omolon_l1i_slow.lib and omolon_l1i_fast.lib in functional mode and

@@ -686,6 +686,14 @@ on both at one edge. A clear therefore drops the log but keeps a registered erro
 its increment, and an error is logged exactly when it is counted. The log holds 11 flops and the registered
 lookup 10. The read multiplexer on cfg_clk gains the log, and offset 0x14 becomes mapped for reads and writes.
 
+The bench of release 1.1 (eco/tb.patch) models the log in the reference model and checks every read of 0x14
+against the values that the four-cycle windows of the clear and of a read allow. Every run that reads
+PARITY_ERRORS reads the log too, and a new run, parity_log, covers the register case by case: errors injected on
+a chosen set and way, a fetch and a snoop finding errors in one cycle, a clear meeting an error at offsets from
+one cycle before its write to seven after, a second error while VALID is set, an invalid bad way below a valid
+one, PARITY_ENABLE low, a write to 0x14, and each reset alone in mid-traffic with an access in the first cycle
+after it. signoff takes at most twelve runs, so core_reset and cfg_reset run one after the other as one run.
+
 ECO procedure
 ~~~~~~~~~~~~~
 

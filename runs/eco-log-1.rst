@@ -62,3 +62,26 @@ The causes, read from the database:
 * Routing. A pass over the change takes about three minutes, so the router now gets up to 20.
 
 The bench was not run in this trial, since the bench patch was not yet in.
+
+Second routed trial
+-------------------
+
+With those fixes the stage tapped 264 start nets, the router cleared every marker in 14 of its 20 passes
+(4,307 after the first, 396 after the fifth), and the whole signoff run of the ECO configuration passed slack,
+electrical, routing, power, IR, bench and gatesim. Setup kept its worst path from release 1.0, fill_set[0] to
+way 3's chip enable, at +9.9 ps against +15.7: the cells along it came out 1 to 4 ps slower each, where the
+router had redrawn neighbouring wires. Two checks failed besides the expected ones (the record, which had no
+row yet, and [frozen], whose exceptions were not yet listed)::
+
+   FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 71.092 ps (at most 60), u_csr.log_lookup[5]$_SDFFE_PN0P_/CLK; 10 of 7728 pins over
+   ERROR equiv        5 of 6 items passed
+        error macros: 8 of 1558 macro inputs are undecided: u_tag_ways23.u_macro/wd_in[27], u_tag_ways23.u_macro/wd_in[59], ...
+
+The ten flops of the log had all taken the one leaf of their nearest ungated neighbour, so each leaf now takes
+at most two new flops. The undecided points are the parity bits of the tag and mirror write rows, in a cone that
+the ECO does not touch. The patched netlist's cone has the same cells as release 1.0's (73: 40 XNOR2, 15 AND2,
+14 AO21, 2 NAND2, 2 INV), but grouped otherwise, so the parity miter between them has no inner net to cut at. A
+patience of 12 gave the same 8 in 48 s, and so did a copy of the patched netlist with 36,637 of its nets named
+after the release 1.0 nets whose values they carry. The copy was a trial only and was dropped; the item stands in
+signoff/pending.

@@ -117,6 +117,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - eco-log-2
+     - 8a4aa7b
+     - release 1.1: the parity error log by functional ECO on base-2's final database, new flops at most two to a clock leaf; make signoff of both releases: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF OPEN (equiv, 8 undecided parity points, pending); see record
+     - +9.9
+     - 0
+     - +8.78 (FF)
+     - 0
+     - 0
+     - 7,471
+   * - eco-log-1
+     - 77324aa
+     - release 1.1 trials: the patch by simulated values, extracted parasitics for start nets, hold rounds; the first routed trial left 84 markers and failed equivalence (a chain link moved a buffer that fed logic), setup (-150 ps, new loads on the squash flops), slew and port buffers; then taps on start nets and 20 router passes: clean, but 71 ps of clock slew on a leaf with ten new flops; see record
+     - -150.3
+     - -47,130
+     - +8.78 (FF)
+     - 0
+     - 84
+     - 7,471
    * - base-2
      - 3cdfe59
      - release 1.0 rebuilt on a new machine from an empty build folder, make signoff with every own step inside: SIGNOFF PASS, 31 checks, 12 own steps passed, every figure as release-1's; see record
@@ -285,6 +303,8 @@ Records
 
 .. toctree::
 
+   eco-log-2
+   eco-log-1
    base-2
    release-1
    route-6

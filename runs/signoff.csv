@@ -18,3 +18,22 @@ omolon_l1i,setup_slack_ns,0.015711
 omolon_l1i,synth_cells,50877
 omolon_l1i,timed_endpoints,34808
 omolon_l1i,wire_length_um,593991
+omolon_l1i-eco,bench_cycles,3765
+omolon_l1i-eco,bench_fetch_blocks_per_kcycle,1000
+omolon_l1i-eco,bench_hit_latency_cycles,3
+omolon_l1i-eco,bench_snoop_ack_cycles,3
+omolon_l1i-eco,bench_snoop_lookups_per_kcycle,1000
+omolon_l1i-eco,bench_workload_end_ns,3787
+omolon_l1i-eco,bench_workload_start_ns,1435
+omolon_l1i-eco,cell_area_um2,7470.78
+omolon_l1i-eco,core_area_um2,38996
+omolon_l1i-eco,die_area_um2,40739.1
+omolon_l1i-eco,excepted_endpoints,0
+omolon_l1i-eco,exceptions,1
+omolon_l1i-eco,hold_slack_ns,0.006044
+omolon_l1i-eco,period_ns,1.176
+omolon_l1i-eco,power_mw,62.7224
+omolon_l1i-eco,setup_slack_ns,0.010031
+omolon_l1i-eco,synth_cells,51438
+omolon_l1i-eco,timed_endpoints,42654
+omolon_l1i-eco,wire_length_um,604565

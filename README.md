@@ -12,7 +12,9 @@ SIGNOFF_ARGS=--release` in a fresh clone of commit b94b156 with an empty build f
 synthesis to the GDS and the hand-off views, then ran the installed `signoff` command with its release bars and
 the project's own checks. The verdict was SIGNOFF PASS, 31 checks passed (the planted faults, the committed
 hand-off views and the record among them), and every own check passed (runs/release-1.rst). Its layout is that of
-run `route-6`, to the last digit of every recorded figure.
+run `route-6`, to the last digit of every recorded figure. Release 1.1 adds a parity error location register
+by functional ECO on that layout, with its own sign-off configuration and hand-off set; it is not signed off
+yet, with one equivalence item open (see Release 1.1).
 
 ![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -110,6 +112,43 @@ order, the scan chains and the IR maps with their summary, committed, and the GD
 built by `make handoff` and listed by sha256 in handoff/MANIFEST. The release notes (doc/release_notes.rst) say
 the same for the integrator, with the checks that judged nothing and the signoff command's notes, and the
 integration notes say how to use each view, with the port budgets from release-1 (`make port-budgets`).
+
+## Release 1.1
+
+Release 1.1 adds one read-only register, PARITY_ERROR_LOG at offset 0x14, which holds the set, way and source
+(fetch or snoop lookup) of the first parity error counted since reset or the last clear, so that field service
+can tell a failing tag or mirror row from random upsets (interface document, section PARITY_ERROR_LOG). It went
+in as a functional ECO on release 1.0's final database, which `make` rebuilds unchanged: eco/ holds the RTL and
+bench patches, which `make eco-source` applies to a copy, and the ECO stage brings the changed cones into the
+routed block with every start cell in its place (specification, section Release 1.1). Its own sign-off
+configuration, signoff/omolon_l1i_eco.toml, has the same locked limits, a [frozen] table on release 1.0's
+final database and goals on the ECO's size. Its hand-off set is in handoff/release-1.1/, with stand-alone SDCs,
+shift-mode timing models, dateless GDS and SPEF digests and scan_en timed in shift.
+
+**Release 1.1 is not signed off.** In run `eco-log-2` its configuration gives SIGNOFF OPEN: every check passes
+but equivalence, where 8 of 1,558 macro inputs stay undecided. They are the parity bits of the tag and mirror
+write rows, in a start cone that the ECO does not touch: resynthesis of the patched RTL grouped that 27-input
+exclusive-OR otherwise than release 1.0's netlist, and the proof exceeds the check's limit. signoff's rtl check
+compares those 8 points with the patched RTL on random cycles only. The row stands in signoff/pending. Release
+1.0, built and judged in the same `make signoff`, gives SIGNOFF PASS.
+
+| target | specification | release 1.0 (`base-2`) | release 1.1 (`eco-log-2`) |
+|---|---|---|---|
+| function | bench passes, coverage, mutants | 12 runs pass | 12 runs pass on the patched RTL, `parity_log` among them, and on release 1.1's netlists; mutants drawn on the patched RTL |
+| throughput, latency | 1 block and 1 snoop a cycle; hit 4 cycles; acknowledge 5 | 1000, 1000 per kcycle; 3; 3 | the same |
+| setup | closed in both modes at SS | +15.7 ps (func, SS) | +10.0 ps (func, SS, the same path, fill_set[0] to way 3's chip enable) |
+| hold | closed at SS and FF | +8.8 ps (FF) | +6.0 ps (FF, the scan link from predecode_held[43] to predecode_held[16]) |
+| clock tree | clk and cfg_clk balanced, slew within the kit's | skew 52.7 ps, slew 34.8 ps | skew 52.7 ps, slew 43.7 ps, clk insertion 447.4 ps at SS |
+| static IR drop | at most 2.4% at virus power | 0.86% (5.99 mV, VSS) | 0.86% (6.00 mV, VSS) |
+| cells | about 48,000 placed | 54,156 | 54,674 |
+| ECO size | goals of the specification's ECO section | - | 550 cells added (at most 612), 32 removed (at most 75), none resized or moved, 1,594 nets rerouted (at most 1,768) |
+| equivalence | the command's equiv against the resynthesized patched netlist | - | every register and output proved; 8 macro inputs undecided (pending) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (equiv:macros pending) |
+
+The record of the ECO runs is runs/eco-log-1.rst and runs/eco-log-2.rst, and the release notes for 1.1 are in
+doc/release_notes_1_1.rst. The review of the change and the findings on release 1.0's hand-off set are rows E1
+to E6, C1 to C5 and H1 to H4 of the design review. No `--release` run of release 1.1 from a clean clone has
+been made: with the equivalence row open it could not pass, and a rebuild from nothing takes about four hours.
 
 ## Layout of the repository
 
