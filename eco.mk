@@ -80,4 +80,13 @@ $(ECO_FINAL_STAMP): | $(ECO_STAGE_STAMP)
 	$(ECO_ORFS) do-finish do-gds
 	touch $@
 
+# The equiv check's undecided points, proved cone by cone in functional mode
+CONE_EQUIV_FINAL  ?= $(ECO_RESULTS)/6_final.v
+CONE_EQUIV_POINTS ?= $(FLOW_ROOT)/build/signoff/omolon_l1i-eco/equiv/points.txt
+
+.PHONY: cone-equiv-eco
+cone-equiv-eco:
+	python3 $(FLOW_ROOT)/scripts/cone_equiv.py $(ECO_RESULTS)/1_2_yosys.v $(CONE_EQUIV_FINAL) $(CONE_EQUIV_POINTS) \
+	  --hold scan_en=0
+
 .DEFAULT_GOAL := $(ECO_GOAL)

@@ -398,7 +398,7 @@ hand-off writers.
      - Equivalence is signoff's equiv with files.synth set to the resynthesized patched netlist; the own targets
        are goals on the frozen check's figures.
      - signoff equiv and goals of the ECO configuration
-     - equiv proves every register and output; 8 macro inputs, the tag rows' parity bits, stay undecided and stand in signoff/pending; goals pass (run eco-log-2)
+     - equiv proves every register and output; 8 macro inputs, the tag rows' parity bits, stay undecided at the check's fixed conflict limit and stand in signoff/pending as a fault of the command, and scripts/cone_equiv.py proves those 8 cones only; goals pass (runs eco-log-2, equiv-1)
    * - E6
      - New flops put on the chains in placement order go against the clock-tree order of every chain, which cost
        about 5,000 hold buffers in an earlier run.

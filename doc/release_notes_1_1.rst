@@ -140,10 +140,11 @@ What is open
 
 * Equivalence leaves 8 of 1,558 macro inputs undecided: the parity bit of the tag and mirror write rows
   (wd_in[27] and wd_in[59] of the four 128x64 macros). That cone is a start cone that the ECO does not touch.
-  Resynthesis of the patched RTL grouped the 27-input exclusive-OR of the fill tag otherwise than release 1.0's
-  netlist, so the two trees share no inner net, and the parity miter exceeds the check's conflict limit. A
-  higher patience, and a copy of the patched netlist with its nets named after release 1.0's, left the same 8.
-  signoff's rtl check compares these points with the patched RTL on random cycles only. The row stands in
-  signoff/pending.
+  Resynthesis of the patched RTL paired the 27 tag bits of its exclusive-OR otherwise than release 1.0's
+  netlist, so the two trees share no inner net, and the check's ABC runs with a fixed limit of 50,000
+  conflicts that patience does not raise. The row stands in signoff/pending as a fault of the command. In its
+  place, scripts/cone_equiv.py proves the 8 cones of the final netlist equal to the resynthesized ones by their
+  algebraic normal forms, with scan_en at 0 (run equiv-1), and the rtl check compares them with the patched RTL
+  on random cycles.
 * No ``--release`` run of release 1.1 from a clean clone has been made.
 * The carried items of release 1.0 stand (release notes of release 1.0, section What is open).

@@ -117,12 +117,21 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - equiv-1
+     - 7fc0049
+     - release 1.1's 8 undecided parity points: the equiv check's fixed conflict limit (patience 12 gave the same 8), so the row is a tool row; the own step eco-equiv-points proves the 8 cones by algebraic normal form; see record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - eco-log-2
      - 8a4aa7b
      - release 1.1: the parity error log by functional ECO on base-2's final database, new flops at most two to a clock leaf; make signoff of both releases: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF OPEN (equiv, 8 undecided parity points, pending); see record
-     - +9.9
+     - +10.0
      - 0
-     - +8.78 (FF)
+     - +6.04 (FF)
      - 0
      - 0
      - 7,471
@@ -303,6 +312,7 @@ Records
 
 .. toctree::
 
+   equiv-1
    eco-log-2
    eco-log-1
    base-2

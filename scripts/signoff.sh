@@ -54,6 +54,7 @@ step margins python3 scripts/timing_margins.py build/signoff/omolon_l1i --output
 # Release 1.1: the ECO of release 1.0's layout, judged by its own configuration
 eco=build/flow/results/asap7/omolon_l1i/eco
 step eco-signoff signoff_step build/signoff-own/eco_signoff.log signoff/omolon_l1i_eco.toml -j "$jobs" ${SIGNOFF_ARGS:-}
+step eco-equiv-points make --no-print-directory cone-equiv-eco
 step eco-scan-shift python3 scripts/scan_shift_sim.py "$eco/6_final.v" "$eco/scan_chains.txt" \
   --work build/signoff-own/eco_scan_shift_sim
 step eco-reset-x python3 scripts/x_after_reset.py --design eco/design.json --work build/signoff-own/eco_x_after_reset

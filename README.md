@@ -127,10 +127,12 @@ shift-mode timing models, dateless GDS and SPEF digests and scan_en timed in shi
 
 **Release 1.1 is not signed off.** In run `eco-log-2` its configuration gives SIGNOFF OPEN: every check passes
 but equivalence, where 8 of 1,558 macro inputs stay undecided. They are the parity bits of the tag and mirror
-write rows, in a start cone that the ECO does not touch: resynthesis of the patched RTL grouped that 27-input
-exclusive-OR otherwise than release 1.0's netlist, and the proof exceeds the check's limit. signoff's rtl check
-compares those 8 points with the patched RTL on random cycles only. The row stands in signoff/pending. Release
-1.0, built and judged in the same `make signoff`, gives SIGNOFF PASS.
+write rows, in a start cone that the ECO does not touch. Resynthesis of the patched RTL paired the 27 tag bits of
+that exclusive-OR otherwise than release 1.0's netlist. A miter of the two trees needs more than the 50,000
+conflicts that the check gives ABC, a limit that patience does not raise (runs/equiv-1.rst). The row stands in
+signoff/pending as a fault of the command, and the own step eco-equiv-points (scripts/cone_equiv.py) stands in
+for it: it proves all 8 cones equal by their algebraic normal forms. Release 1.0, built and judged in the same
+`make signoff`, gives SIGNOFF PASS.
 
 | target | specification | release 1.0 (`base-2`) | release 1.1 (`eco-log-2`) |
 |---|---|---|---|
@@ -142,7 +144,7 @@ compares those 8 points with the patched RTL on random cycles only. The row stan
 | static IR drop | at most 2.4% at virus power | 0.86% (5.99 mV, VSS) | 0.86% (6.00 mV, VSS) |
 | cells | about 48,000 placed | 54,156 | 54,674 |
 | ECO size | goals of the specification's ECO section | - | 550 cells added (at most 612), 32 removed (at most 75), none resized or moved, 1,594 nets rerouted (at most 1,768) |
-| equivalence | the command's equiv against the resynthesized patched netlist | - | every register and output proved; 8 macro inputs undecided (pending) |
+| equivalence | the command's equiv against the resynthesized patched netlist | - | every register and output proved; 8 macro inputs undecided (pending, a fault of the command), proved by scripts/cone_equiv.py (`equiv-1`) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (equiv:macros pending) |
 
 The record of the ECO runs is runs/eco-log-1.rst and runs/eco-log-2.rst, and the release notes for 1.1 are in
@@ -188,6 +190,7 @@ the bad input named.
 | abstract as a parent reads it | scripts/check_abstract.tcl (`make check-abstract`, also inside `make handoff`) | tests/cases/abstract_no_supply_pins.sed, abstract_pin_wrong_edge.sed, abstract_obstructed_supply.sed |
 | timing models against the block's own timing, both pairs of release 1.1 | scripts/check_timing_model.tcl (`make check-timing-model`, `make check-timing-model-eco`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
 | hand-off views against their manifest | scripts/check_manifest.py (`make check-manifest`) | tests/cases/manifest_changed_digest.txt |
+| release 1.1's macro inputs that equiv leaves undecided, in place of the command (signoff/pending) | scripts/cone_equiv.py (`make cone-equiv-eco`) | tests/cases/cone_equiv_wrong_leaf.sed |
 
 scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
 the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
