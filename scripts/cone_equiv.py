@@ -264,7 +264,7 @@ class Netlist:
         if net in self.held:
             return ONE if self.held[net] else ZERO
         if net not in self.driver:
-            if net in self.ports:
+            if net in self.ports or net.split('[')[0] in self.ports:
                 return anf_variable('port:' + net)
             raise Undecided(f'{self.path}: net {net} has no driver')
         instance, cell, pin = self.driver[net]
