@@ -706,7 +706,9 @@ third to 1 so that a decode of one register address is met often. A net of the p
 some net of the base netlist carries is taken as that net. Registers keep their names, so a register whose input
 differs in value, or whose input cone reaches a new register, is a changed register. The cones of new and
 changed registers are copied down to matched nets. Random values cannot prove a match, so signoff's equivalence
-check of the final netlist against the patched synthesis is the proof.
+check of the final netlist against the patched synthesis is the proof. Where that check leaves a point undecided
+at its conflict limit (the tag parity bits, whose exclusive-OR the two syntheses pair differently),
+scripts/cone_equiv.py proves the point's cone in both netlists equal by its algebraic normal form.
 
 For this change the script finds 21 new flops, 13 changed register inputs (axi_rdata[10:0], axi_rresp[1] and
 axi_bresp[1]) and 259 gates to copy, out of 37,637 in the patched netlist. The ECO stage (eco/apply.tcl) then
