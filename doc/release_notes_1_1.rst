@@ -8,8 +8,8 @@ upsets, which scatter. Ports, pins, the other registers, throughput and latencie
 interface document gives the register's rules (section PARITY_ERROR_LOG), and the specification its design and
 the ECO procedure (section Release 1.1).
 
-Release 1.1 is not signed off. Its configuration gives SIGNOFF OPEN, with one item of equivalence open (see
-What is open).
+Release 1.1 is not signed off. Its configuration gives SIGNOFF OPEN, and SIGNOFF FAIL with ``--release``, on
+one item of equivalence that the signoff command cannot decide and an own proof covers (see What is open).
 
 How it was built
 ----------------
@@ -146,5 +146,8 @@ What is open
   place, scripts/cone_equiv.py proves the 8 cones of the final netlist equal to the resynthesized ones by their
   algebraic normal forms, with scan_en at 0 (run equiv-1), and the rtl check compares them with the patched RTL
   on random cycles.
-* No ``--release`` run of release 1.1 from a clean clone has been made.
+* With ``--release``, which lets no row stand open, release 1.1 gives SIGNOFF FAIL on that equivalence row
+  alone. Run release-1-1 built both releases from a clean clone and an empty build folder: release 1.0 SIGNOFF
+  PASS, release 1.1 30 checks passed and equivalence failed, and every own step of both passed, the proof of
+  the 8 points and the manifest of this set among them.
 * The carried items of release 1.0 stand (release notes of release 1.0, section What is open).

@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - release-1-1
+     - 40d6242
+     - both releases: make signoff with --release from a clean clone and an empty build folder, release 1.0 and release 1.1's ECO to GDS and hand-off views: release 1.0 SIGNOFF PASS (31 checks); release 1.1 SIGNOFF FAIL on equiv alone (the tool row, which the release bars do not let stand), 30 checks passed; own steps 23 of 24, eco-equiv-points and the release 1.1 manifest among them; every figure as base-2's and eco-log-2's; see record
+     - +10.0
+     - 0
+     - +6.04 (FF)
+     - 0
+     - 0
+     - 7,471
    * - equiv-1
      - 7fc0049
      - release 1.1's 8 undecided parity points: the equiv check's fixed conflict limit (patience 12 gave the same 8), so the row is a tool row; the own step eco-equiv-points proves the 8 cones by algebraic normal form; see record
@@ -312,6 +321,7 @@ Records
 
 .. toctree::
 
+   release-1-1
    equiv-1
    eco-log-2
    eco-log-1

@@ -145,12 +145,17 @@ for it: it proves all 8 cones equal by their algebraic normal forms. Release 1.0
 | cells | about 48,000 placed | 54,156 | 54,674 |
 | ECO size | goals of the specification's ECO section | - | 550 cells added (at most 612), 32 removed (at most 75), none resized or moved, 1,594 nets rerouted (at most 1,768) |
 | equivalence | the command's equiv against the resynthesized patched netlist | - | every register and output proved; 8 macro inputs undecided (pending, a fault of the command), proved by scripts/cone_equiv.py (`equiv-1`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (equiv:macros pending) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-1-1`) | SIGNOFF OPEN (equiv:macros pending); with `--release`, SIGNOFF FAIL on that row alone (`release-1-1`) |
 
 The record of the ECO runs is runs/eco-log-1.rst and runs/eco-log-2.rst, and the release notes for 1.1 are in
 doc/release_notes_1_1.rst. The review of the change and the findings on release 1.0's hand-off set are rows E1
-to E6, C1 to C5 and H1 to H4 of the design review. No `--release` run of release 1.1 from a clean clone has
-been made: with the equivalence row open it could not pass, and a rebuild from nothing takes about four hours.
+to E6, C1 to C5 and H1 to H4 of the design review. Run `release-1-1` (runs/release-1-1.rst) was
+`make signoff FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release` in a fresh clone of commit 40d6242 with an
+empty build folder, 2 hours 50 minutes for both releases. Release 1.0 gave SIGNOFF PASS again. Release 1.1 gave
+SIGNOFF FAIL, since the release bars let no row stand open, with equivalence its only failed check and 30 checks
+passed. Of the own steps 23 passed and only eco-signoff failed: the own proof of the 8 points and the manifest
+check of release 1.1's 18 views, dateless GDS and SPEF included, passed. Every figure equalled `base-2`'s and
+`eco-log-2`'s.
 
 ## Layout of the repository
 
