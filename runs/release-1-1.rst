@@ -100,3 +100,19 @@ What this leaves
 Release 1.0 stands signed off with ``--release`` from a clean clone once more. Release 1.1 is not signed off:
 its one miss is the equivalence row, a limit of the command that the own step covers, and it stays in
 signoff/pending.
+
+More DRC draws of release 1.1
+-----------------------------
+
+The signoff DRC runs the deck on 87 of the die's 432 windows, and release 1.1 had only been judged on the
+default draw. After this run, ``signoff run signoff/omolon_l1i_eco.toml --only drc --seed N`` ran on release
+1.1's layout for seeds 2, 3 and 4, each with its own ``--out``. That layout is eco-log-2's, whose GDS has the
+sha256 of the manifest that this run matched. Each draw passed, with no marker outside the 15 rules that stock
+blocks break too::
+
+   seed 2   PASS  drc   3 of 3 items passed, 316 s   101,589 markers in stock rules, not judged
+   seed 3   PASS  drc   3 of 3 items passed, 302 s   102,149 markers in stock rules, not judged
+   seed 4   PASS  drc   3 of 3 items passed, 284 s   100,700 markers in stock rules, not judged
+
+The draws may overlap, so these four draws cover at most 348 of the 432 windows, and the windows left out were
+not run.
