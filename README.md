@@ -155,7 +155,7 @@ empty build folder, 2 hours 50 minutes for both releases. Release 1.0 gave SIGNO
 SIGNOFF FAIL, since the release bars let no row stand open, with equivalence its only failed check and 30 checks
 passed. Of the own steps 23 passed and only eco-signoff failed: the own proof of the 8 points and the manifest
 check of release 1.1's 18 views, dateless GDS and SPEF included, passed. Every figure equalled `base-2`'s and
-`eco-log-2`'s.
+`eco-log-2`'s. Three more DRC draws of release 1.1's layout (`--seed` 2 to 4, 87 windows each) passed too.
 
 ## Layout of the repository
 
