@@ -9,6 +9,8 @@ all: final
 
 include flow.mk
 include eco.mk
+include grade.mk
+-include rtl_equiv.mk
 -include handoff.mk
 
 # RTL and bench
@@ -23,10 +25,17 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the flow to GDS, release 1.1's ECO on it, the signoff command
-# and the project's own checks, for both
-signoff: final handoff eco-final handoff-eco
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) RUN_NAME="$(RUN_NAME)" bash scripts/signoff.sh
+# Whole sign-off: the flow to GDS, release 1.1's ECO on it, and release 2.0's
+# flow beside them; then the signoff command and the project's own checks for
+# all three. Release 2.0 runs at its own pinned thread count (grade.mk).
+signoff:
+	mkdir -p build/signoff-own
+	$(MAKE) --no-print-directory grade-final grade-power-sources handoff-grade \
+	  >build/signoff-own/grade_flow.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory final handoff eco-final handoff-eco; built=$$?; \
+	  wait $$grade || { echo "release 2.0's flow failed, see build/signoff-own/grade_flow.log"; built=1; }; \
+	  test $$built -eq 0
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -11,7 +11,9 @@ FQ_DEPTH     ?= 12
 FLOW_WORK    := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/omolon_l1i/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
-FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
+# A variant's settings file that includes the base one names it here.
+FLOW_CONFIG_BASE ?=
 FLOW_CORES   ?= 8
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command
@@ -28,7 +30,7 @@ FLOW_RTL = $(or $(OMOLON_TOP),$(FLOW_ROOT)/rtl/omolon_l1i.sv) \
   $(filter-out $(FLOW_ROOT)/rtl/omolon_l1i.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_SDC = $(or $(SDC_FILE),$(firstword $(wildcard $(FLOW_ROOT)/constraints/flow.sdc) \
   $(FLOW_ROOT)/constraints/func.sdc))
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/set_rc.tcl
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_CONFIG_BASE) $(FLOW_ROOT)/flow/set_rc.tcl
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,macro_place.tcl macro_halos.tcl place_pins.tcl pin_order.txt \
   pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(FLOW_ROOT)/flow/post_global_place.tcl $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
@@ -151,8 +153,9 @@ check-floorplan:
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Bump feed points for IR analysis, from the floorplan's M8 and M9 straps
-power-sources: $(FLOW_ROOT)/signoff/omolon_l1i.power.toml
-$(FLOW_ROOT)/signoff/omolon_l1i.power.toml: $(FLOORPLAN_STAMP) $(FLOW_ROOT)/flow/bump_sources.tcl
+POWER_TOML ?= $(FLOW_ROOT)/signoff/omolon_l1i.power.toml
+power-sources: $(POWER_TOML)
+$(POWER_TOML): $(FLOORPLAN_STAMP) $(FLOW_ROOT)/flow/bump_sources.tcl
 	FLOW_ODB=$(FLOW_RESULTS)/2_floorplan.odb POWER_TOML=$@ \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources
 

@@ -115,7 +115,8 @@ check-timing-model: $(HANDOFF_STAMP)
 
 # Port budgets by interface and the clock insertion, for the integration
 # notes, from the figures that check-timing-model measured on the block
-PORT_BUDGETS_RUN ?= $(FLOW_VARIANT)
+PORT_BUDGETS_RELEASE ?= 1.0
+PORT_BUDGETS_SDC ?= constraints/func.sdc
 .PHONY: port-budgets
 port-budgets:
 	test $(HANDOFF_DIR)/timing_model/block_slow.tsv -nt $(HANDOFF_STAMP) -a \
@@ -123,7 +124,7 @@ port-budgets:
 	  { echo "port-budgets: no figures of check-timing-model on the present views"; exit 1; }
 	cd $(FLOW_ROOT) && python3 scripts/port_budgets.py --slow $(HANDOFF_DIR)/timing_model/block_slow.tsv \
 	  --fast $(HANDOFF_DIR)/timing_model/block_fast.tsv --model $(HANDOFF_DIR)/omolon_l1i_slow.lib \
-	  --sdc constraints/func.sdc --run $(PORT_BUDGETS_RUN) --out $(HANDOFF_DIR)/port_budgets.rst
+	  --sdc $(PORT_BUDGETS_SDC) --release $(PORT_BUDGETS_RELEASE) --out $(HANDOFF_DIR)/port_budgets.rst
 
 # Die outline for 54% utilization, from the latest placed database of the variant
 OUTLINE_PLACED = $(wildcard $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb)
