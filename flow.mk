@@ -160,8 +160,10 @@ $(POWER_TOML): $(FLOORPLAN_STAMP) $(FLOW_ROOT)/flow/bump_sources.tcl
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources
 
 # Slow-corner setup after placement, worst path by group
+# (REPORT_STAGE=5_1_grt for the globally routed database, once it exists)
+REPORT_STAGE ?= 3_place
 place-report: $(PLACE_STAMP)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
+	REPORT_STAGE=$(REPORT_STAGE) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_paths.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_paths
 
 # Clock insertion delay and skew against the clock plan
 CLOCK_STAGE ?= $(if $(wildcard $(FINAL_STAMP)),6_final,4_cts)

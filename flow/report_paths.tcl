@@ -1,8 +1,16 @@
-# Slow-corner setup after placement, worst path of each group
+# Slow-corner setup of a placed or routed stage, worst path of each group
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr { [info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place" }]
+load_design $stage.odb $stage.sdc
+if { $stage ne "3_place" } {
+  set_propagated_clock [all_clocks]
+}
+if { $stage eq "5_1_grt" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # The fakerams count as registers in timing; split them from the flops.
 set macro_clocks {}
