@@ -285,6 +285,12 @@ while { [gets $config_file line] >= 0 } {
   regexp {^\s*(?:export\s+)?MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> top_layer
 }
 close $config_file
+
+# A variant's settings file that includes the base one takes the value that
+# the flow exports from both.
+if { $top_layer eq "" && [info exists ::env(MAX_ROUTING_LAYER)] } {
+  set top_layer $::env(MAX_ROUTING_LAYER)
+}
 set problems {}
 if { $top_layer eq "" } {
   lappend problems "MAX_ROUTING_LAYER not set in $::env(FLOW_CONFIG)"
