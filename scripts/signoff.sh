@@ -47,7 +47,7 @@ step slvt-share python3 scripts/vt_share.py "$results/6_final.odb"
 step clocks make --no-print-directory clock-report CLOCK_STAGE=6_final
 step outline make --no-print-directory outline
 step timing-model make --no-print-directory check-timing-model
-step port-budgets make --no-print-directory port-budgets PORT_BUDGETS_RUN="${RUN_NAME:-${FLOW_VARIANT:-base}}"
+step port-budgets make --no-print-directory port-budgets
 step ir-map make --no-print-directory ir-map
 step margins python3 scripts/timing_margins.py build/signoff/omolon_l1i --output build/signoff-own/timing_margins.rst
 
@@ -68,6 +68,26 @@ step eco-manifest make --no-print-directory check-manifest HANDOFF_MANIFEST=hand
   HANDOFF_DIR=build/handoff-eco
 step eco-margins python3 scripts/timing_margins.py build/signoff/omolon_l1i-eco \
   --output build/signoff-own/eco_timing_margins.rst
+
+# Release 2.0: the 1 GHz grade, judged by its own configuration, with the
+# proof that its RTL equals release 1.1's at every output and macro input
+grade=build/flow/results/asap7/omolon_l1i/grade
+step grade-signoff signoff_step build/signoff-own/grade_signoff.log signoff/omolon_l1i_1ghz.toml -j "$jobs" ${SIGNOFF_ARGS:-}
+step grade-rtl-equiv make --no-print-directory grade-rtl-equiv
+step grade-scan-shift python3 scripts/scan_shift_sim.py "$grade/6_final.v" "$grade/scan_chains.txt" \
+  --work build/signoff-own/grade_scan_shift_sim
+step grade-reset-x python3 scripts/x_after_reset.py --design grade/design.json --work build/signoff-own/grade_x_after_reset
+step grade-floorplan make --no-print-directory grade-check-floorplan CHECK_ODB="$grade/6_final.odb"
+step grade-cells python3 scripts/cell_count.py "$grade/6_final.odb"
+step grade-slvt-share python3 scripts/vt_share.py "$grade/6_final.odb"
+step grade-clocks make --no-print-directory grade-clock-report CLOCK_STAGE=6_final
+step grade-timing-model make --no-print-directory check-timing-model-grade
+step grade-port-budgets make --no-print-directory port-budgets-grade
+step grade-ir-map make --no-print-directory ir-map-grade
+step grade-manifest make --no-print-directory check-manifest HANDOFF_MANIFEST=handoff/release-2.0/MANIFEST \
+  HANDOFF_DIR=build/handoff-grade
+step grade-margins python3 scripts/timing_margins.py build/signoff/omolon_l1i_1ghz \
+  --output build/signoff-own/grade_timing_margins.rst
 
 echo
 if [ "$failed" -ne 0 ]; then
