@@ -18,8 +18,8 @@ gds = "build/flow/results/asap7/omolon_l1i/$variant/6_final.gds"
 # with the clock (4.71, 2.94 and 1.76 mW) less what each macro's Liberty view
 # already gives at 1 GHz (specification, section Release 2.0).
 [power]
-macro_mw.fakeram_256x128 = 1.88
-macro_mw.fakeram_256x64 = 0.11
+macro_mw.fakeram_256x128 = 1.89
+macro_mw.fakeram_256x64 = 0.12
 macro_mw.fakeram7_128x64 = 0.001
 
 [[mode]]
@@ -57,6 +57,13 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always low, as the interface specification's AXI4-Lite port table states"
 
+# Planted change: cache_enable taken a clk cycle late in the grade's RTL alone,
+# which the locked bench lets pass (an enable may take up to four cycles).
+[[fault]]
+patch = "tests/faults/grade_cache_enable_late.patch"
+command = "make --no-print-directory grade-rtl-equiv"
+says = "FAIL: grade RTL differs from release 1.1"
+
 # Release 1.0's final database holds the footprint that the grade drops into.
 [frozen]
 start = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
@@ -67,3 +74,29 @@ reason = "the grade replaces release 1.0 in the same place of the core's floorpl
 [[rebuilt]]
 committed = "signoff/omolon_l1i.power.toml"
 built = "build/grade/omolon_l1i.power.toml"
+
+# Release 2.0's hand-off views committed in handoff/release-2.0/, against those that make handoff-grade has just built
+[[rebuilt]]
+committed = "handoff/release-2.0/omolon_l1i.lef"
+built = "build/handoff-grade/omolon_l1i.lef"
+
+[[rebuilt]]
+committed = "handoff/release-2.0/omolon_l1i_*.lib"
+built = "build/handoff-grade/omolon_l1i_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release-2.0/*.sdc"
+built = "build/handoff-grade/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/release-2.0/scan_chains.txt"
+built = "build/handoff-grade/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/release-2.0/pin_order.txt"
+built = "build/handoff-grade/pin_order.txt"
+
+# The pin order is release 1.0's, so the grade's file equals release 1.0's hand-off.
+[[rebuilt]]
+committed = "handoff/pin_order.txt"
+built = "build/handoff-grade/pin_order.txt"
