@@ -35,7 +35,8 @@ signoff:
 	  $(MAKE) --no-print-directory final handoff eco-final handoff-eco; built=$$?; \
 	  wait $$grade || { echo "release 2.0's flow failed, see build/signoff-own/grade_flow.log"; built=1; }; \
 	  test $$built -eq 0
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASES="$(SIGNOFF_RELEASES)" \
+	  FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/flow build/signoff build/model
