@@ -477,3 +477,64 @@ hand-off writers.
      - Release 1.1 hands off a shift pair as well, written one corner a session from the shift SDC, with scan_en's setup and hold arcs.
      - scripts/check_timing_model.tcl for both pairs (make check-timing-model-eco)
      - both pairs within 2 ps or 2% at slow and fast (run eco-log-2)
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+The change request for the 1 GHz grade was reviewed once before it was filed, by one reviewer with the
+requirements, the new limits and release 1.0's worst paths, looking at the budgets, the limits and mode changes
+(findings G1 to G5). Its projections took 176 ps from each 850 MHz sign-off slack, so they were first-order
+estimates. The grade changed no RTL (specification, section Release 2.0), so no bypass or moved read of the valid
+bits, the mirror or the squash state came up for the project's own review of an architecture change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - The squash, F2 hit and fill_set paths project to about -158, -156 and -160 ps at 1 GHz. If one class stays
+       failing after three attempts, the 50 ps routing gate is never met, and no routed database, GDS, hand-off or
+       verdict exists for the grade.
+     - high
+     - Once a class stands in pending after three attempts, the gate is judged without it, the best placed
+       database is routed, and the release goes on from the best routed database.
+     - the grade's run records and its sign-off run
+     - no class failed: placed, only the F2 hit missed (-21.4 ps, 14 endpoints, inside the gate); at global routing every class met by +31.7 ps or more, and sign-off met setup by +0.46 ps (runs grade-trial-1, grade-route-1)
+   * - G2
+     - The flow rewrites the one committed feed-point file from whichever variant runs. A grade that changes an M8
+       or M9 strap moves the feed points and the abstract's supply pins, and in a side-by-side make signoff
+       rewrites the file that release 1.0 is judged with.
+     - medium
+     - M8 and M9 stay as release 1.0 draws them. The grade writes its feed points to build/grade/, held equal to
+       the committed file by a [[rebuilt]] row.
+     - the grade's [[rebuilt]] row; release 1.0 in the same make signoff
+     - the grade's feed points equal the committed file, the abstract is byte for byte release 1.0's, and release 1.0 passed with the file unchanged in the same build (run grade-route-1)
+   * - G3
+     - cache_enable (cfg_clk) into the entries' block registers projects to -34 ps. A clk-side register on it
+       delays the enable a cycle, which the reference model allows, so the locked bench passes while the ports
+       differ from release 1.1.
+     - medium
+     - The grade's RTL is proved equal to release 1.1's at every output and macro input in every cycle by an own
+       formal check, seen to fail on that planted change. A cfg_clk to clk path is fixed at its cfg_clk source.
+     - make grade-rtl-equiv and its planted case
+     - the grade's RTL is release 1.1's and the induction proves all 9,804 points; the planted change fails with a trace, and the grade's faults check catches it (run grade-route-1)
+   * - G4
+     - Moving the squash's data zero behind the response register makes fetch_rsp_data and fetch_rsp_predecode the
+       AND of two registers, against the interface's rule that outputs are registered.
+     - medium
+     - Outputs stay registered at their pins, and no logic moves behind the response register.
+     - make grade-rtl-equiv; the grade's register-to-output paths
+     - no logic moved; the proof covers every output bit in every cycle (run grade-route-1)
+   * - G5
+     - macro_mw is added to the macro's Liberty power. Setting it to the scaled totals counts each macro twice,
+       about 35 mW on a block of about 74 mW.
+     - low
+     - macro_mw is each 1 GHz total less the Liberty view's power at 1 GHz, derived in the specification.
+     - the grade's sign-off power report per macro
+     - the power report gives each fakeram 2.69 mW of clock-pin power and 0.13 mW of leakage at 1 GHz, and counts the data macros at 4.71 to 4.97 mW, the predecode macros at 2.94 to 2.95 mW and the 128x64 macros at 2.82 to 2.84 mW, once each (run grade-route-1)

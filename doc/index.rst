@@ -1,7 +1,8 @@
 Omolon-L1I
 ==========
 
-Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on ASAP7 at 850 MHz.
+Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on ASAP7 at 850 MHz, with a 1 GHz
+grade in release 2.0.
 
 .. toctree::
    :maxdepth: 2
@@ -13,3 +14,4 @@ Omolon-L1I is the 32 KB, four-way coherent L1 instruction cache of one core, on 
    design_review
    release_notes
    release_notes_1_1
+   release_notes_2_0

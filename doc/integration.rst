@@ -4,7 +4,8 @@ Omolon-L1I integration notes
 Omolon-L1I is delivered as one hardened block, omolon_l1i, placed once beside each of the eight cores. These
 notes list what the core and cluster around it must provide. The ports and registers are specified in the
 interface document (Omolon-L1I interface), and the design itself in the specification (Omolon-L1I
-specification).
+specification). Releases 1.0 and 1.1 run at 850 MHz, and the figures below are theirs. Release 2.0, the 1 GHz
+grade, takes the same place and pins, and section Release 2.0 hand-off set says what differs for it.
 
 Clocks
 ------
@@ -266,6 +267,45 @@ The set differs from release 1.0's in four ways.
   omolon_l1i_shift_slow.lib and omolon_l1i_shift_fast.lib in shift, each corner written in a session of its own.
   The shift pair carries scan_en's setup and hold arcs against clk, which the functional pair has no use for,
   and ``make check-timing-model-eco`` holds both pairs to the block's own timing within 2 ps or 2%.
+
+Release 2.0 hand-off set
+------------------------
+
+Release 2.0 is a 1 GHz grade of release 1.1: the same function at the ports in every cycle, on release 1.0's
+outline, pins and pin order, so it drops into the place that release 1.0 takes in the core's floorplan. It is a
+layout of its own, placed, clocked and routed afresh from release 1.1's RTL. ``make handoff-grade`` writes its
+views into build/handoff-grade/, and handoff/release-2.0/ holds the committed ones with their MANIFEST. The set
+has the same views and the same form as release 1.1's (stand-alone SDCs by mode and corner, functional and shift
+timing models, dateless GDS and SPEF).
+
+What stays as in release 1.0:
+
+* The footprint, 232.848 x 174.960 um, every pin's shape, layer and place, and the pin order. handoff/release-2.0/pin_order.txt
+  equals handoff/pin_order.txt, and the grade's sign-off holds ports, pins, pin order and outline to release
+  1.0's final database.
+* The M8 and M9 straps, so the bump feed points and the abstract's VDD and VSS pins are where they were. The
+  grade's flow writes its feed points from its own floorplan, and its sign-off holds them equal to
+  signoff/omolon_l1i.power.toml.
+* The scan ports and the eight chains, ordered by the clock tree as before. The chains' flops and order are the
+  grade's own, so scan patterns come from handoff/release-2.0/scan_chains.txt.
+
+What differs:
+
+* Clocks and budgets. clk is 1 GHz and cfg_clk 500 MHz, still divided by two outside the block and edge-aligned
+  with clk. The budgets outside the block are 400 ps on the fetch interfaces, 502 ps on miss, refill, snoop and
+  rst_n, and 1,021 ps of 2,000 on AXI4-Lite and cfg_rst_n. Scan shift is unchanged at 100 MHz with 4 ns.
+* Timing models and SDCs. Every arc of the Liberty models and every resolved port delay in the SDCs is the
+  grade's own, from its own layout and clock tree. A parent that instantiated release 1.0 or 1.1 must read the
+  new pair for each mode.
+* Power. At the virus workload's activity and the typical corner the block draws 73.6 mW at 1 GHz, against
+  62.7 mW for release 1.1 at 850 MHz, with the specification's macro powers scaled with the clock. The static
+  drop at that load is 7.02 mV (1.00% of 0.7 V) on VSS and 6.11 mV on VDD, beside the mirror macros and the
+  middle clock buffer as before (handoff/release-2.0/ir/, run grade-route-1). Both figures are estimates.
+
+The port budgets below are measured on the grade's own timing (``make port-budgets-grade``), in the same form as
+release 1.0's under Timing at the ports.
+
+.. include:: port_budgets_2_0.inc
 
 Timing at the ports
 -------------------

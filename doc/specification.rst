@@ -651,7 +651,9 @@ and every counterexample becomes a bench test.
 
 Sign-off is the ``signoff`` command with signoff/omolon_l1i.toml, which includes the locked limits. CI runs
 ``signoff run signoff/omolon_l1i.toml --only lock,design,bench``, the flow through global placement, and
-``signoff run --early`` on the placed database. ``make signoff`` rebuilds the block from a clean checkout to GDS
+``signoff run --early`` on the placed database. It runs the same for release 2.0 with its own configuration
+(bench, coverage and mutants on its patched copy, its flow through global placement and early sign-off), and
+release 1.1's lock, design and bench, beside release 1.0's on a fixed split of the cores. ``make signoff`` rebuilds the block from a clean checkout to GDS
 and runs the whole command and the project's own scripts. These scripts cover what the command does not measure.
 
 * A scan shift simulation through every chain.
@@ -748,6 +750,124 @@ The goals bound the ECO's size from the patch, on the frozen check's figures.
 * Cells resized and cells moved, none.
 * Nets rerouted, at most 1,768: twice the 884 nets that the stage touches, since the router also redraws
   neighbours that it must move aside.
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is release 1.1's function hardened for a faster part whose cores run at 1 GHz. At the ports it
+behaves exactly as release 1.1 in every cycle, with the same latencies in cycles, and it keeps release 1.0's
+outline, pins, pin order and M8 and M9 straps, so it drops into the same place of the core's floorplan. It is
+a new layout, not an ECO: release 1.1's RTL is synthesized again at 1 GHz and placed, clocked and routed by the
+same scripts. Releases 1.0 and 1.1 stay as they are, and ``make signoff`` builds and judges all three.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+clk runs at 1 GHz and cfg_clk at 500 MHz, divided by two outside the block and edge-aligned with clk as before.
+The neighbours keep their share of the cycle, so every budget outside the block scales with the period and is
+rounded up. The uncertainty stays at 35 ps for setup and 10 ps for hold, and scan shift stays at 100 MHz with
+4 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - interface
+     - at 850 MHz
+     - at 1 GHz
+   * - fetch request and response
+     - 470 of 1,176 ps
+     - 400 of 1,000 ps
+   * - miss, refill, snoop, rst_n, test pins
+     - 590 of 1,176 ps
+     - 502 of 1,000 ps
+   * - AXI4-Lite and cfg_rst_n
+     - 1,200 of 2,352 ps
+     - 1,021 of 2,000 ps
+
+The constraints are grade/func.sdc for sign-off and grade/flow.sdc for the flow, which leaves scan_en free as
+release 1.0's flow copy does. Shift mode uses release 1.1's constraints, in which scan_en is timed as an input.
+
+Flow
+~~~~
+
+The grade is the flow variant ``grade`` (grade.mk, grade/config.mk). ``make grade-source`` applies eco/rtl.patch,
+eco/tb.patch and any grade/rtl*.patch to a copy of rtl/ and tb/ under build/grade/source, and the flow's stages
+run on that copy with ABC aimed at 1,000 ps. Floorplan, macro places, pin placement, the grid, the scan flops and
+chains, the clock tree with its early macro branch, repair and the ECO stage are release 1.0's scripts with their
+settings. The grade's stages run at eight threads whatever the base flow gets, since placement and routing repeat
+exactly only at a fixed thread count. The grade writes its bump feed points to build/grade/omolon_l1i.power.toml,
+and its sign-off configuration holds that file equal to signoff/omolon_l1i.power.toml, which releases 1.0 and 1.1
+are judged with.
+
+No RTL change was needed. The placed trial missed only on the F2 hit into the entries' block registers, by
+21.4 ps on 14 endpoints, inside the routing gate of 50 ps, and with the clock tree in and after repair every
+timing class met at global routing (runs grade-trial-1 and grade-route-1). grade/ therefore holds no RTL patch,
+and release 2.0's RTL is release 1.1's.
+
+Equality with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked bench cannot show that the grade equals release 1.1 in every cycle, since the reference model allows
+some timing (a configuration enable may take up to four clk cycles). ``make grade-rtl-equiv``
+(scripts/rtl_equiv.py) therefore proves the grade's RTL equal to release 1.1's with Yosys at every top-level
+output (20 ports, 414 bits), at every input of the 14 SRAM macros (1,558 bits) and at every input of the 34
+clock gates, in every cycle. The macros are cut out inside their wrappers, so their read data are free inputs
+shared by both copies and any memory content is allowed. We pair registers by name and show by one-step
+induction that paired registers on the same clock load the same next state. That holds from any common state
+and for any timing of clk, cfg_clk and the gated clocks, so the proof is unbounded.
+
+Where registers do not pair up, for example after a register is duplicated or a compare moves a stage, the
+script proves the copies equal from reset instead, on a model that runs cfg_clk at half the clk rate, keeps the
+clock gates' latches and holds both resets for four cfg_clk cycles. ABC's dprove proves it without a depth bound
+from an all-zero and an all-one power-up state, and a bounded search of 48 clk cycles names the signals of any
+difference. That proof leaves out scan shift and other power-up states, and both proofs read undefined RTL values
+(out-of-range indexing) as zero. An open point, a time-out or a crash fails the check. Release 2.0's RTL equals
+release 1.1's, so the induction proves all 9,804 points in about a minute. The planted change of
+tests/faults/grade_cache_enable_late.patch, cache_enable registered on clk in the grade alone, fails it with a
+trace in which fetch_req_ready differs 7 cycles after the resets end, and the grade's sign-off configuration
+plants it as a fault.
+
+Macro power at 1 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The specification's macro powers are totals at 850 MHz, and the virus power rises with the clock, so at 1 GHz
+they scale by 1,176 / 1,000 to 4.71, 2.94 and 1.76 mW. As at 850 MHz (Power grid and IR drop), power.macro_mw
+is what each macro adds to its Liberty view, so that no macro is counted twice. Release 1.0's sign-off power
+report gives every fakeram 2.29 mW of internal power, nearly all of it in the clock pin, and 0.13 mW of leakage
+at 850 MHz. The clock-pin part scales with the clock and the leakage does not, so each view gives
+2.69 + 0.13 = 2.82 mW at 1 GHz, and power.macro_mw is each total less that, or the smallest positive value where
+the view alone gives more. The grade's own sign-off power report (run grade-route-1, which judged release 1.0 in
+the same build) reads 2.69 mW of internal power and 0.13 mW of leakage for every fakeram at 1 GHz, so the data
+macros count 4.71 to 4.97 mW (up to 0.26 mW of switching on their pins comes on top), the predecode macros 2.94
+to 2.95 mW and the 128x64 macros 2.82 to 2.84 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 24 24
+
+   * - macro
+     - count
+     - total at 1 GHz
+     - power.macro_mw (estimate)
+     - counted per macro (estimate)
+   * - fakeram_256x128
+     - 8
+     - 4.71 mW
+     - 1.89 mW
+     - 4.71 mW
+   * - fakeram_256x64
+     - 2
+     - 2.94 mW
+     - 0.12 mW
+     - 2.94 mW
+   * - fakeram7_128x64
+     - 4
+     - 1.76 mW
+     - 0.001 mW
+     - about 2.82 mW
+
+Each macro is counted once, and the 128x64 macros count high by about 1.06 mW each, as they do at 850 MHz.
 
 Main sizes and margins
 ----------------------

@@ -117,6 +117,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - grade-trial-1
+     - b8c09dd
+     - release 2.0: release 1.1's RTL placed at 1 GHz on release 1.0's floorplan, the routing gate's trial
+     - -21.4
+     - -78.3
+     - -
+     - -
+     - -
+     - 7,056
+   * - grade-route-1
+     - b8c09dd
+     - release 2.0: clock tree, global and detailed routing, ECO stage, fill, GDS, hand-off views and sign-off at 1 GHz
+     - +0.5
+     - 0
+     - +0.62 (FF)
+     - 0
+     - 0
+     - 7,468
    * - release-1-1
      - 40d6242
      - both releases: make signoff with --release from a clean clone and an empty build folder, release 1.0 and release 1.1's ECO to GDS and hand-off views: release 1.0 SIGNOFF PASS (31 checks); release 1.1 SIGNOFF FAIL on equiv alone (the tool row, which the release bars do not let stand), 30 checks passed; own steps 23 of 24, eco-equiv-points and the release 1.1 manifest among them; every figure as base-2's and eco-log-2's; see record
@@ -321,6 +339,8 @@ Records
 
 .. toctree::
 
+   grade-route-1
+   grade-trial-1
    release-1-1
    equiv-1
    eco-log-2

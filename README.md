@@ -14,7 +14,8 @@ the project's own checks. The verdict was SIGNOFF PASS, 31 checks passed (the pl
 hand-off views and the record among them), and every own check passed (runs/release-1.rst). Its layout is that of
 run `route-6`, to the last digit of every recorded figure. Release 1.1 adds a parity error location register
 by functional ECO on that layout, with its own sign-off configuration and hand-off set; it is not signed off
-yet, with one equivalence item open (see Release 1.1).
+yet, with one equivalence item open (see Release 1.1). Release 2.0 is a 1 GHz grade of release 1.1 on release
+1.0's outline and pins, a layout of its own (see Release 2.0).
 
 ![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -157,6 +158,52 @@ passed. Of the own steps 23 passed and only eco-signoff failed: the own proof of
 check of release 1.1's 18 views, dateless GDS and SPEF included, passed. Every figure equalled `base-2`'s and
 `eco-log-2`'s. Three more DRC draws of release 1.1's layout (`--seed` 2 to 4, 87 windows each) passed too.
 
+## Release 2.0
+
+Release 2.0 is a 1 GHz grade of release 1.1 for a faster part of the processor: release 1.1's function, the same
+at the ports in every cycle, on release 1.0's outline, pins, pin order and M8 and M9 straps, so that it drops
+into the same place of the core's floorplan. It is a layout of its own. The flow variant `grade` (grade.mk,
+grade/) synthesizes release 1.1's RTL again at 1 GHz and places, clocks and routes it with release 1.0's
+scripts at a pinned eight threads (specification, section Release 2.0). No RTL change was needed, so grade/ holds
+no RTL patch, and `make grade-rtl-equiv` proves the grade's RTL equal to release 1.1's at every output, macro
+input and clock-gate input in every cycle. Its configuration is signoff/omolon_l1i_1ghz.toml with the locked
+1 GHz limits, its hand-off set is in handoff/release-2.0/, and its release notes are doc/release_notes_2_0.rst.
+
+![Routed layout of release 2.0, run grade-route-1, 232.848 x 174.960 um](doc/images/routed_1ghz.png)
+
+In run `grade-route-1` (runs/grade-route-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks
+passed, and all 13 of its own steps passed, the RTL equality proof among them. The same configuration with
+`--release`, whose bars let nothing stand open and which compares the record, then gave SIGNOFF PASS on the same
+layout with 32 checks passed, record 21 of 21 among them. signoff/pending holds no row for release 2.0. What is
+not done yet is one `make signoff --release` of all three releases from a clean clone and an empty build folder
+(see the end of this section).
+
+| target | specification (1 GHz limits) | release 1.1 (`eco-log-2`, 850 MHz) | release 2.0 (`grade-route-1`, 1 GHz) |
+|---|---|---|---|
+| function | bench passes, coverage, mutants | 12 runs pass | 12 runs pass at 1 GHz on the RTL and on the synthesized and final netlists; 100% of 399 lines and 202 branches; 29 of 30 mutants and 20 of 20 in control logic caught |
+| throughput, latency | 1 block and 1 snoop lookup a cycle (32 GB/s); hit within 4 cycles; acknowledge within 5 | 1000, 1000 per kcycle; 3; 3 | 1000, 1000 per kcycle; 3; 3 |
+| same as release 1.1 in every cycle | every output and macro input | - | proved by induction on all 9,804 points (`make grade-rtl-equiv`); the planted late cache_enable fails it |
+| setup | closed in both modes at SS with OCV | +10.0 ps | +0.46 ps (func, SS, squash_line[29] to fetch_rsp_data[82]); +5,113 ps in shift |
+| hold | closed at SS and FF | +6.0 ps (FF) | +0.62 ps (FF, rst_n to core_reset_n) |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | skew 52.7 ps, slew 43.7 ps | skew 50.7 ps, slew 43.0 ps, clk insertion 459.1 ps at SS, macros 87.6 ps ahead |
+| static IR drop | at most 2.4% at virus power | 0.86% (6.00 mV, VSS) | 1.00% (7.02 mV, VSS), at the 1 GHz macro loads |
+| SLVT share | at most 35% of cells | 14.7% | 16.0% |
+| cells | at most 96,000 | 54,674 | 54,775 (51,438 synthesized) |
+| footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
+| power | (virus workload, estimate) | 62.7 mW | 73.6 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS |
+
+Setup and hold closed with under 1 ps beyond the limits' 35 ps and 10 ps of uncertainty, and 187 endpoints lie
+within 35 ps of setup at SS, so release 2.0 has no margin of its own. The grade's stages ran one by one in a
+build whose release 1.0 and 1.1 stages came from earlier runs: from synthesis to GDS they took 2 hours 4 minutes
+at eight threads, its hand-off views 10 minutes, and its sign-off with its own steps 34 minutes. `make signoff`
+now builds the grade beside release 1.0 and judges all three releases, but it has not run as one command from a
+clean clone, so its time is not measured. Run `release-1-1` built and judged releases 1.0 and 1.1 that way in
+2 hours 50 minutes at 14 threads; the grade's flow runs beside them and its sign-off adds about 35 minutes, so a
+clean run should end well within five hours unless the shared cores slow the flows by more than half. Release
+1.0 keeps its 14 threads, since its record is exact only at a fixed count, so while both flows run the machine
+carries 22 threads on 15 cores.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -172,8 +219,9 @@ check of release 1.1's 18 views, dateless GDS and SPEF included, passed. Every f
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | bad inputs on which each own check is seen to fail, and the planted reroute case |
 | tests/faults/ | the faults that the signoff command plants, each a patch |
-| handoff/ | release 1.0's committed hand-off views and their manifest, and release 1.1's in handoff/release-1.1/ (scripts/handoff_manifest.py) |
+| handoff/ | release 1.0's committed hand-off views and their manifest, release 1.1's in handoff/release-1.1/ and release 2.0's in handoff/release-2.0/ (scripts/handoff_manifest.py) |
 | eco/ | release 1.1: the RTL and bench patches, its design file, shift constraints and flow settings, the netlist patch script and the ECO stage |
+| grade/ | release 2.0: its design file, 1 GHz constraints for sign-off and for the flow, and flow settings; grade.mk holds its make targets |
 
 ## Own checks
 
@@ -196,6 +244,7 @@ the bad input named.
 | timing models against the block's own timing, both pairs of release 1.1 | scripts/check_timing_model.tcl (`make check-timing-model`, `make check-timing-model-eco`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
 | hand-off views against their manifest | scripts/check_manifest.py (`make check-manifest`) | tests/cases/manifest_changed_digest.txt |
 | release 1.1's macro inputs that equiv leaves undecided, in place of the command (signoff/pending) | scripts/cone_equiv.py (`make cone-equiv-eco`) | tests/cases/cone_equiv_wrong_leaf.sed |
+| release 2.0's RTL equal to release 1.1's at every output, macro input and clock-gate input in every cycle | scripts/rtl_equiv.py (`make grade-rtl-equiv`) | tests/faults/grade_cache_enable_late.patch, planted by the grade's faults check |
 
 scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
 the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
@@ -214,13 +263,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.0's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (13 minutes on this machine with a routing run beside it) |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
-| `make signoff` | the flow to GDS, release 1.1's ECO on it, the hand-off views of both releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv |
+| `make signoff` | the flow to GDS, release 1.1's ECO on it and release 2.0's flow beside them, the hand-off views of all three releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv, and `SIGNOFF_RELEASES` (for example `2.0`) judges only the releases named |
 | `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-stage`, `make eco-final` | release 1.1: the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, its synthesis with the flow's script, the functional patch between the two netlists (eco/netlist_patch.py), the ECO stage on release 1.0's final database (eco/apply.tcl) and the flow's final steps to its GDS |
 | `make handoff` | release 1.0's set: GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
 | `make handoff-eco` | release 1.1's set in build/handoff-eco/: the same views of the ECO database, with shift-mode models and stand-alone SDCs by mode and corner |
-| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map`, `make check-timing-model-eco`, `make ir-map-eco` | the hand-off abstract and timing models against the layout and the block's own timing, and the IR maps |
+| `make grade-source`, `make grade-place`, `make grade-global-route`, `make grade-final`, `make handoff-grade`, `make grade-rtl-equiv` | release 2.0: the patched copy in build/grade/source, the grade's flow stages (any stage of the base flow with the prefix `grade-`, at its pinned eight threads), its hand-off set in build/handoff-grade/, and the RTL equality proof against release 1.1; `make grade-place-report REPORT_STAGE=5_1_grt` reports the timing classes on a placed or routed database |
+| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map`, `make check-timing-model-eco`, `make ir-map-eco`, `make check-timing-model-grade`, `make port-budgets-grade`, `make ir-map-grade` | the hand-off abstract and timing models against the layout and the block's own timing, and the IR maps |
 | `make check-manifest` | every view of a set against its manifest (`HANDOFF_MANIFEST`, `HANDOFF_DIR`) |
 | `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
