@@ -168,8 +168,8 @@ scripts at a pinned eight threads (specification, section Release 2.0). No RTL c
 no RTL patch, and `make grade-rtl-equiv` proves the grade's RTL equal to release 1.1's at every output, macro
 input and clock-gate input in every cycle. Its configuration is signoff/omolon_l1i_1ghz.toml with the locked
 1 GHz limits, its hand-off set is in handoff/release-2.0/, and its release notes are doc/release_notes_2_0.rst.
-
-![Routed layout of release 2.0, run grade-route-1, 232.848 x 174.960 um](doc/images/routed_1ghz.png)
+Its layout picture, drawn like the one above by `make grade-layout-image IMAGE_RESOLUTION=0.25` from run
+`grade-route-1`, is doc/images/routed_1ghz.png.
 
 In run `grade-route-1` (runs/grade-route-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks
 passed, and all 13 of its own steps passed, the RTL equality proof among them. The same configuration with
@@ -191,7 +191,7 @@ not done yet is one `make signoff --release` of all three releases from a clean 
 | cells | at most 96,000 | 54,674 | 54,775 (51,438 synthesized) |
 | footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
 | power | (virus workload, estimate) | 62.7 mW | 73.6 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS, 31 checks; with `--release` 32, record included; not yet from a clean clone |
 
 Setup and hold closed with under 1 ps beyond the limits' 35 ps and 10 ps of uncertainty, and 187 endpoints lie
 within 35 ps of setup at SS, so release 2.0 has no margin of its own. The grade's stages ran one by one in a
