@@ -43,7 +43,6 @@ GRADE_TARGETS := $(addprefix grade-,synth floorplan global-place place cts globa
 $(GRADE_TARGETS): grade-source
 	$(GRADE_FLOW) $(patsubst grade-%,%,$@)
 
-.DEFAULT_GOAL := $(GRADE_GOAL)
 
 # Release 2.0's hand-off views, in a folder of their own: functional and shift
 # models, stand-alone SDCs at 1 GHz, and the grade's own sign-off figures
@@ -56,3 +55,5 @@ GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_MODES="func shift"
 .PHONY: handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade
 handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade: grade-source
 	$(GRADE_FLOW) $(patsubst %-grade,%,$@) $(GRADE_HANDOFF_VARS)
+
+.DEFAULT_GOAL := $(GRADE_GOAL)

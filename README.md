@@ -263,7 +263,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.0's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (13 minutes on this machine with a routing run beside it) |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.0's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (11 minutes 14 seconds in a rehearsal of .ci/run on a fresh clone with an empty HOME, with a flow run beside it) |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
 | `make signoff` | the flow to GDS, release 1.1's ECO on it and release 2.0's flow beside them, the hand-off views of all three releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv, and `SIGNOFF_RELEASES` (for example `2.0`) judges only the releases named |
 | `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-stage`, `make eco-final` | release 1.1: the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, its synthesis with the flow's script, the functional patch between the two netlists (eco/netlist_patch.py), the ECO stage on release 1.0's final database (eco/apply.tcl) and the flow's final steps to its GDS |
