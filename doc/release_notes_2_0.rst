@@ -135,5 +135,5 @@ What is open
   path has run only on the planted and scratch cases, since release 2.0 needed no RTL change.
 * The carried items of releases 1.0 and 1.1 stand: the one surviving mutant (response_load stuck at 1, which
   changes only pins whose value the interface leaves open while fetch_rsp_valid is low, and survives here too),
-  DRC on the default draw of windows, the typical-only fakeram views, the 128x64 macros counted high in power,
-  and release 1.1's equivalence tool row.
+  DRC on four draws of 87 of the 432 windows (the default and seeds 2 to 4), the typical-only fakeram views,
+  the 128x64 macros counted high in power, and release 1.1's equivalence tool row.

@@ -121,7 +121,14 @@ the same layout with the release bars, which let nothing stand open and compare 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS omolon_l1i_1ghz: 32 passed; not applicable: antenna, levels
 
-It took 19 minutes 34 seconds.
+It took 19 minutes 34 seconds. Then ``signoff run signoff/omolon_l1i_1ghz.toml --only drc --seed N`` ran on
+the same GDS for seeds 2, 3 and 4, each with its own ``--out``, three at a time beside other runs::
+
+   seed 2   PASS  drc   3 of 3 items passed, 1485 s   101,013 markers in stock rules, not judged
+   seed 3   PASS  drc   3 of 3 items passed, 1441 s   100,840 markers in stock rules, not judged
+   seed 4   PASS  drc   3 of 3 items passed, 1455 s    99,041 markers in stock rules, not judged
+
+Each draw covers 87 of the die's 432 windows. The windows that no draw picked were not run.
 
 Before and after
 ----------------
@@ -210,6 +217,7 @@ What was not run
 ----------------
 
 No clean clone built release 2.0 from nothing in this run, and ``make signoff`` did not run as one command, with
-or without ``--release``: the grade's stages were made one by one in a build whose release 1.0 and 1.1 stages came from earlier runs, and the
-three configurations were judged by scripts/signoff.sh in two parts (releases 1.0 and 1.1, then 2.0). The DRC check
-ran on its default draw of windows only.
+or without ``--release``. The grade's stages were made one by one in a build whose release 1.0 and 1.1 stages
+came from earlier runs, and the three configurations were judged by scripts/signoff.sh in two parts (releases
+1.0 and 1.1, then 2.0). The DRC check ran on four draws of 87 windows each (the default and seeds 2 to 4), not
+on the whole die.
