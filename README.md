@@ -256,7 +256,7 @@ tests/faults/ (signoff/omolon_l1i.toml names the run or check that must catch ea
 
 The project needs OpenROAD, OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its built-in `read_slang`,
 Verilator, Icarus Verilog, KLayout and the ASAP7 kit as installed, the `rumur` Debian package for `make model`,
-and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from it counts as
+SymbiYosys (`sby`) and `yosys-abc` as installed for `make grade-rtl-equiv`, and the installed `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from it counts as
 signed off.
 
 ## Commands
