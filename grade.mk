@@ -53,6 +53,8 @@ GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_MODES="func shift"
   TIMING_MODEL_PARASITICS=$(GRADE_SIGNOFF)/parasitics IR_RUN=$(GRADE_SIGNOFF)/ir \
   PORT_BUDGETS_SDC=grade/func.sdc PORT_BUDGETS_RELEASE=2.0
 .PHONY: handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade
+# The abstract check reads the grade's own feed points, so they come first.
+handoff-grade: grade-power-sources
 handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade: grade-source
 	$(GRADE_FLOW) $(patsubst %-grade,%,$@) $(GRADE_HANDOFF_VARS)
 
