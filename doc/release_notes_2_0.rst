@@ -14,7 +14,8 @@ release 1.1 among them. With ``--release``, which lets nothing stand open and co
 configuration gave SIGNOFF PASS again on the same layout, 32 checks passed. The layout was built stage by stage
 from committed files in a build whose release 1.0 and 1.1 stages came from earlier runs. One ``make signoff``
 with ``--release`` from a clean clone and an empty build folder, which would build and judge all three releases
-together, has not run yet.
+together, has not run yet. A fresh clone rebuilt release 2.0 alone to the same 18 hand-off views, byte for
+byte (run grade-route-1).
 
 How it was built
 ----------------

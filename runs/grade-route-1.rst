@@ -130,6 +130,27 @@ the same GDS for seeds 2, 3 and 4, each with its own ``--out``, three at a time 
 
 Each draw covers 87 of the die's 432 windows. The windows that no draw picked were not run.
 
+Clean rebuild of the grade
+--------------------------
+
+A fresh clone of commit 1776122 with an empty build folder then ran ``make grade-final handoff-grade`` (1 hour
+56 minutes at eight threads). Its logs repeat this run's to the digit (26,387 markers after the router's first
+pass, ``worst slack max 0.46`` and ``worst slack min -1.13`` after the ECO stage's swaps). Its hand-off step
+stopped at the abstract check, which read the grade's feed points before any target had written them::
+
+   FAIL inputs: POWER_TOML (/work/rel20/build/grade/omolon_l1i.power.toml) cannot be read
+
+In this run's build the file had been written by hand before. handoff-grade now makes grade-power-sources first
+(commit 9a41a31). With that, the clone wrote the feed points, equal to signoff/omolon_l1i.power.toml, passed the
+abstract check, and ``make check-manifest HANDOFF_MANIFEST=handoff/release-2.0/MANIFEST
+HANDOFF_DIR=build/handoff-grade`` gave::
+
+   PASS manifest handoff/release-2.0/MANIFEST: 18 views match their size and sha256
+
+So the clean build gives the same GDS, SPEF, netlists, Liberty models, SDCs and scan chains byte for byte. The
+signoff command was not run on the clone, since its [frozen] check needs release 1.0's final database, which the
+clone had not built.
+
 Before and after
 ----------------
 
@@ -216,8 +237,8 @@ IR drop rose with it, from 0.86% to 1.00% of 0.7 V on VSS, at the same place bes
 What was not run
 ----------------
 
-No clean clone built release 2.0 from nothing in this run, and ``make signoff`` did not run as one command, with
-or without ``--release``. The grade's stages were made one by one in a build whose release 1.0 and 1.1 stages
+A clean clone rebuilt release 2.0 alone, as above, but ``make signoff`` did not run as one command, with or
+without ``--release``. The grade's stages were made one by one in a build whose release 1.0 and 1.1 stages
 came from earlier runs, and the three configurations were judged by scripts/signoff.sh in two parts (releases
 1.0 and 1.1, then 2.0). The DRC check ran on four draws of 87 windows each (the default and seeds 2 to 4), not
 on the whole die.

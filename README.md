@@ -198,7 +198,9 @@ within 35 ps of setup at SS, so release 2.0 has no margin of its own. The grade'
 build whose release 1.0 and 1.1 stages came from earlier runs: from synthesis to GDS they took 2 hours 4 minutes
 at eight threads, its hand-off views 10 minutes, and its sign-off with its own steps 34 minutes. `make signoff`
 now builds the grade beside release 1.0 and judges all three releases, but it has not run as one command from a
-clean clone, so its time is not measured. Run `release-1-1` built and judged releases 1.0 and 1.1 that way in
+clean clone, so its time is not measured. A fresh clone with an empty build folder rebuilt the grade alone
+(`make grade-final handoff-grade`, 1 hour 56 minutes) to the same 18 views, byte for byte, as its manifest
+lists (runs/grade-route-1.rst). Run `release-1-1` built and judged releases 1.0 and 1.1 that way in
 2 hours 50 minutes at 14 threads; the grade's flow runs beside them and its sign-off adds about 35 minutes, so a
 clean run should end well within five hours unless the shared cores slow the flows by more than half. Release
 1.0 keeps its 14 threads, since its record is exact only at a fixed count, so while both flows run the machine
