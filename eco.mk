@@ -69,7 +69,7 @@ $(ECO_STAGE_STAMP): $(ECO_PATCH).tcl | $(FINAL_STAMP)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	ECO_STEP=extract ECO_PATCH_TCL=$(ECO_PATCH).tcl $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/apply.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
-	ECO_STEP=apply ECO_PATCH_TCL=$(ECO_PATCH).tcl ECO_BASE_CHAINS=$(FLOW_RESULTS)/scan_chains.txt $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	ECO_STEP=apply ECO_PATCH_TCL=$(ECO_PATCH).tcl ECO_BASE_CHAINS=$(FLOW_RESULTS)/scan_chains.txt $(FLOW_ROUTE_LOCK) $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_BASE_CHAINS=$(FLOW_RESULTS)/scan_chains.txt $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/scan_chains.tcl RUN_LOG_NAME_STEM=5_6_eco_scan_chains
 	touch $@

@@ -16,6 +16,10 @@ FLOW_CONFIG  ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_CONFIG_BASE ?=
 FLOW_CORES   ?= 8
 
+# Detailed routing of this block peaks near 30 GB, so two flows side by side
+# (make signoff) would run out of memory together: they take turns at it.
+FLOW_ROUTE_LOCK = flock $(FLOW_WORK)/detailed_route.lock
+
 # The platform overwrites DONT_USE_CELLS unless it comes from the command
 # line. DFFHQx4 has no scan twin, so flops must map to DFFHQN.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -121,7 +125,9 @@ $(GLOBAL_ROUTE_STAMP): | $(CTS_STAMP)
 
 $(ROUTE_STAMP): | $(GLOBAL_ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/route-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(FLOW_WORK)
+	$(FLOW_ROUTE_LOCK) $(ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
 # ECO on the routed database before fill; final reads 5_route.odb, so the ECO's result
@@ -130,7 +136,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(FLOW_STAMPS)/eco-*
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	ECO_STEP=swap $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
+	$(FLOW_ROUTE_LOCK) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_eco_reroute
 	cp $(FLOW_RESULTS)/5_4_eco_rerouted.odb $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(FLOW_STAMPS) && touch $@
 
