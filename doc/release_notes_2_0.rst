@@ -12,10 +12,10 @@ Release 2.0 is signed off. In run grade-route-1 its configuration, signoff/omolo
 PASS with 31 checks passed, and all 13 of the project's own steps for it passed, the proof of equality with
 release 1.1 among them. With ``--release``, which lets nothing stand open and compares the record, the
 configuration gave SIGNOFF PASS again on the same layout, 32 checks passed. The layout was built stage by stage
-from committed files in a build whose release 1.0 and 1.1 stages came from earlier runs. One ``make signoff``
-with ``--release`` from a clean clone and an empty build folder, which would build and judge all three releases
-together, has not run yet. A fresh clone rebuilt release 2.0 alone to the same 18 hand-off views, byte for
-byte (run grade-route-1).
+from committed files in a build whose release 1.0 and 1.1 stages came from earlier runs. Run release-2-0 then
+built and judged all three releases with one ``make signoff`` with ``--release`` in a fresh clone with an empty
+build folder, in 4 hours 41 minutes: release 2.0 and release 1.0 gave SIGNOFF PASS, release 1.1 failed on its
+equivalence tool row alone as before, and every figure came out as in grade-route-1.
 
 How it was built
 ----------------
@@ -129,8 +129,6 @@ What is open
 * Setup at SS and hold at FF closed with +0.46 ps and +0.62 ps beyond the limits' uncertainty, and 187 endpoints
   lie within 35 ps of setup at SS. Release 2.0 holds the limits but has no margin of its own, so any change of
   tool version, thread count or flow setting must be judged again by the full sign-off.
-* ``make signoff`` builds and judges all three releases, but it has not run as one command from a clean clone
-  with release 2.0 in it, so its running time is an estimate (README, section Release 2.0).
 * The proof of equality pairs registers by name. A later grade patch that renames, duplicates or retimes a
   register falls back to its proof from reset, which covers two power-up states and holds scan_en low, and that
   path has run only on the planted and scratch cases, since release 2.0 needed no RTL change.

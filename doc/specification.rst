@@ -796,7 +796,9 @@ eco/tb.patch and any grade/rtl*.patch to a copy of rtl/ and tb/ under build/grad
 run on that copy with ABC aimed at 1,000 ps. Floorplan, macro places, pin placement, the grid, the scan flops and
 chains, the clock tree with its early macro branch, repair and the ECO stage are release 1.0's scripts with their
 settings. The grade's stages run at eight threads whatever the base flow gets, since placement and routing repeat
-exactly only at a fixed thread count. The grade writes its bump feed points to build/grade/omolon_l1i.power.toml,
+exactly only at a fixed thread count. ``make signoff`` runs the grade's flow beside release 1.0's, and their
+detailed-routing steps, release 1.1's ECO stage among them, take turns under one lock, since each router needs
+about 30 GB of the machine's 47. The grade writes its bump feed points to build/grade/omolon_l1i.power.toml,
 and its sign-off configuration holds that file equal to signoff/omolon_l1i.power.toml, which releases 1.0 and 1.1
 are judged with.
 

@@ -117,6 +117,24 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - release-2-0
+     - 953ca29
+     - all three releases: make signoff with --release from a clean clone and an empty build folder, the flows side by side with their routers taking turns, 4 h 41 min: release 1.0 SIGNOFF PASS (31 checks), release 2.0 SIGNOFF PASS (32 checks), release 1.1 SIGNOFF FAIL on equiv alone (the tool row) as before; own steps 36 of 37; every figure as the runs before; the figures here are release 2.0's; see record
+     - +0.5
+     - 0
+     - +0.62 (FF)
+     - 0
+     - 0
+     - 7,468
+   * - release-2-0, attempt 1
+     - 9d67c59
+     - the same command: release 1.0's and release 2.0's routers ran together and the kernel killed release 1.0's at 29.4 GB (signal 9); see record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - grade-trial-1
      - b8c09dd
      - release 2.0: release 1.1's RTL placed at 1 GHz on release 1.0's floorplan, the routing gate's trial
@@ -339,6 +357,7 @@ Records
 
 .. toctree::
 
+   release-2-0
    grade-route-1
    grade-trial-1
    release-1-1

@@ -174,9 +174,11 @@ Its layout picture, drawn like the one above by `make grade-layout-image IMAGE_R
 In run `grade-route-1` (runs/grade-route-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks
 passed, and all 13 of its own steps passed, the RTL equality proof among them. The same configuration with
 `--release`, whose bars let nothing stand open and which compares the record, then gave SIGNOFF PASS on the same
-layout with 32 checks passed, record 21 of 21 among them. signoff/pending holds no row for release 2.0. What is
-not done yet is one `make signoff --release` of all three releases from a clean clone and an empty build folder
-(see the end of this section).
+layout with 32 checks passed, record 21 of 21 among them. signoff/pending holds no row for release 2.0. Run
+`release-2-0` (runs/release-2-0.rst) then built and judged all three releases with one `make signoff
+FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release` in a fresh clone of commit 953ca29 with an empty build
+folder: release 2.0 and release 1.0 gave SIGNOFF PASS, and release 1.1 SIGNOFF FAIL on its equivalence tool row
+alone, as before. Every figure equalled the runs' before it.
 
 | target | specification (1 GHz limits) | release 1.1 (`eco-log-2`, 850 MHz) | release 2.0 (`grade-route-1`, 1 GHz) |
 |---|---|---|---|
@@ -191,20 +193,15 @@ not done yet is one `make signoff --release` of all three releases from a clean 
 | cells | at most 96,000 | 54,674 | 54,775 (51,438 synthesized) |
 | footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
 | power | (virus workload, estimate) | 62.7 mW | 73.6 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS, 31 checks; with `--release` 32, record included; not yet from a clean clone |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS, 31 checks; with `--release` 32, record included, also from a clean clone with all three releases (`release-2-0`) |
 
 Setup and hold closed with under 1 ps beyond the limits' 35 ps and 10 ps of uncertainty, and 187 endpoints lie
-within 35 ps of setup at SS, so release 2.0 has no margin of its own. The grade's stages ran one by one in a
-build whose release 1.0 and 1.1 stages came from earlier runs: from synthesis to GDS they took 2 hours 4 minutes
-at eight threads, its hand-off views 10 minutes, and its sign-off with its own steps 34 minutes. `make signoff`
-now builds the grade beside release 1.0 and judges all three releases, but it has not run as one command from a
-clean clone, so its time is not measured. A fresh clone with an empty build folder rebuilt the grade alone
-(`make grade-final handoff-grade`, 1 hour 56 minutes) to the same 18 views, byte for byte, as its manifest
-lists (runs/grade-route-1.rst). Run `release-1-1` built and judged releases 1.0 and 1.1 that way in
-2 hours 50 minutes at 14 threads; the grade's flow runs beside them and its sign-off adds about 35 minutes, so a
-clean run should end well within five hours unless the shared cores slow the flows by more than half. Release
-1.0 keeps its 14 threads, since its record is exact only at a fixed count, so while both flows run the machine
-carries 22 threads on 15 cores.
+within 35 ps of setup at SS, so release 2.0 has no margin of its own. `make signoff` runs the grade's flow at
+eight threads beside release 1.0's at 14, since each is exact only at its fixed count. Their detailed-routing
+steps, release 1.1's ECO stage among them, take turns under one lock (flock on build/flow/detailed_route.lock),
+because each router needs about 30 GB of the machine's 47. A first attempt of `release-2-0` without the lock
+ran out of memory when both routers ran together. With it, the whole run took 4 hours 41 minutes, of which the
+three routing steps took 2 hours 35 minutes one after another, with a peak of 32.4 GB.
 
 ## Layout of the repository
 
