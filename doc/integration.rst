@@ -69,8 +69,9 @@ On its side, the block holds miss_valid, miss_addr and miss_id until the cycle i
 at most one miss per line, and does not reuse a miss_id before both of its beats have arrived and its fill has
 ended.
 
-Each fill holds fetch_req_ready low for at least five cycles, from the third cycle after the second beat is on
-the pins through fill cycle 4. The interface document, section Fills against snoops, gives cycle by cycle what
+Each fill holds fetch_req_ready low for at least five cycles, from the cycle in which it begins to wait through
+fill cycle 4. A fill begins to wait in the third cycle after its second beat is on the pins, or later while the
+other miss's fill waits or runs (interface document, section Fetch). The interface document, section Fills against snoops, gives cycle by cycle what
 the ports show when a snoop or a fetch meets a miss of its line while the beats arrive and while the fill waits
 or runs: when fetch_req_ready is low, when each response leaves and with retry or data, when snoop_credit and
 snoop_ack pulse, and what a later fetch of the line returns.

@@ -175,7 +175,10 @@ Fetch
 A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does
 not depend on fetch_req_valid. It is low while the fetch queue is full (it is registered, so it counts a
 response leaving in the same cycle only one cycle later), while a fill is waiting for or holding the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
-that samples it high. It is high in every other cycle. A flush empties the queue but for the request taken
+that samples it high. It is high in every other cycle. Fills run one at a time. A fill whose beats are in while
+the other miss's fill waits or runs begins to wait in the second cycle after that fill's cycle 4, or in the third
+cycle after an S2 that squashes the waiting fill, so fetch_req_ready is high in the cycle before unless the queue
+is full. A flush empties the queue but for the request taken
 with it, so fetch_req_ready is high in the cycle after a flush unless a fill or a reset holds it low. Every request taken gets exactly one response unless a flush drops it, and responses leave
 in the order of their requests, one per cycle at most.
 
