@@ -195,9 +195,9 @@ behind them, because responses keep request order. A fill waits until no taken r
 lookup, so it never delays the first lookup of a request that was already taken. A request that must wait for a miss-status entry (its
 line's entry is squashed, or none is free) is looked up again once an entry frees, which may be after a fill.
 
-Data and predecode of a response are those of the line as held by the L2 at some time between the request and
-the response, and never older than a write whose snoop was acknowledged before the request was taken (see
-Snoops for the exact rule).
+Data and predecode of a response are those of a version of the line that the L2 has held, never older than a
+write whose snoop was acknowledged before the request was taken. Before a write's acknowledge, responses of its
+line may carry the older or the newer version, in any order (see Snoops).
 
 Predecode bits
 --------------
