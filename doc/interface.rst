@@ -173,7 +173,9 @@ Fetch
 -----
 
 A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does
-not depend on fetch_req_valid. It is low while the fetch queue is full (it is registered, so it counts a
+not depend on fetch_req_valid. The fetch queue holds FQ_DEPTH requests (12), and a request leaves it in the cycle in
+which its response is loaded into the response register, the cycle before the response is on the port.
+fetch_req_ready is low while the fetch queue is full (it is registered, so it counts a
 response leaving in the same cycle only one cycle later), while a fill is waiting for or holding the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
 that samples it high. It is high in every other cycle. Fills run one at a time. A fill whose beats are in while
 the other miss's fill waits or runs begins to wait in the second cycle after that fill's cycle 4, or in the third
@@ -185,7 +187,8 @@ in the order of their requests, one per cycle at most.
 A response with fetch_rsp_retry low carries the 32-byte block at fetch_rsp_addr and its 32 predecode bits. A
 response with fetch_rsp_retry high carries zero data and predecode, and tells the front end to fetch that
 address again. Retry is set exactly when the request was squashed, as defined under Snoops and under
-Invalidate-all. A parity error or a disabled cache never causes a retry.
+Invalidate-all. A retry response keeps request order and leaves after the request's last F2, in a+3 at the
+earliest for a request taken in cycle a. Its cycle is otherwise free. A parity error or a disabled cache never causes a retry.
 
 A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
 response in cycle a+3. A request that joins a miss whose wanted half has already arrived (its line has both
