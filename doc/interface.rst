@@ -480,8 +480,8 @@ rise together for one cycle in the cycle after the slave sees axi_awvalid and ax
 low, and the write is taken in that cycle. An address sent ahead of its data is therefore never taken alone. The
 response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
 least two cfg_clk cycles apart. axi_arready is high whenever axi_rvalid is low. A read is taken when axi_arvalid and axi_arready are high,
-and axi_rvalid rises in the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map
-gets SLVERR (2'b10) and has no effect; mapped ones get OKAY. A read and a write taken in the same cycle on one
+and axi_rvalid rises in the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map,
+including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and has no effect; mapped ones get OKAY. A read and a write taken in the same cycle on one
 register return the value from before the write.
 
 .. list-table::
@@ -513,7 +513,7 @@ register return the value from before the write.
      - ERROR_INJECT
      - RW
      - [0] TAG_PARITY, [1] MIRROR_PARITY; while set, the next tag (or mirror) row written by a fill gets the
-       filled way's parity bit inverted, and the bit then clears itself
+       filled way's parity bit inverted, and the bit then clears itself; other bits read 0
 
    * - 0x14
      - PARITY_ERROR_LOG
@@ -521,8 +521,9 @@ register return the value from before the write.
      - [0] VALID, [1] SOURCE, [3:2] WAY, [10:4] SET of the first lookup counted in PARITY_ERRORS since reset or
        the last clear; other bits read 0. From release 1.1 on
 
-The two counters run on clk and count every clk-cycle event. A counter read returns a value from no more than
-four clk cycles before the read was taken. A clear takes effect within four clk cycles after its write.
+The two counters run on clk and count every clk-cycle event. A read of a counter or of ERROR_INJECT returns a
+value from no more than four clk cycles before the read was taken. A clear takes effect in the clk cycle in which
+its write is taken or in one of the four after it.
 
 PARITY_ERROR_LOG
 ----------------
