@@ -157,8 +157,8 @@ A hit with no older request outstanding leaves in cycle 3, as the interface docu
 The target is four cycles, and we keep the spare cycle for timing. Responses leave in request order, so a hit
 behind an older miss is written into its entry and leaves after that miss.
 
-A way hits when the cache is enabled, the way is valid, its tag matches, and its parity bit equals the parity of
-the lookup's tag computed in F1. A matching way holds the lookup's own tag, so this gives the same result as
+A way hits when the cache is enabled, the way is valid, its tag matches, and, with PARITY_ENABLE high, its parity
+bit equals the parity of the lookup's tag computed in F1. A matching way holds the lookup's own tag, so this gives the same result as
 checking the way's stored bits, and it keeps the exclusive-OR tree off the hit path. The full check of every
 valid way, which clears the way and counts the error, runs beside the hit path on every lookup, whatever the
 enable. Its rules are in the interface document, section Parity.
