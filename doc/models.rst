@@ -230,7 +230,7 @@ Writing the models required these decisions. The specification states each of th
 11. An S2 squash applies to the values that the registers take at the end of that cycle, so the F2
     result and the block loaded into the response register are squashed. A request in F2 on the snooped
     line neither allocates a miss-status entry nor is sent back to F1. A response driven in the S2 cycle
-    leaves unchanged, two cycles before the acknowledge. A lookup that hits moves the pseudo-LRU bit even
+    leaves unchanged, one cycle before the acknowledge. A lookup that hits moves the pseudo-LRU bit even
     when its request is squashed.
 12. A request that matches a snoop before its first lookup is squashed as well and gets a retry
     response. It still passes F1 and F2 in request order before its response leaves.

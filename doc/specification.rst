@@ -313,7 +313,7 @@ check them (see Verification).
   squashed as well.
 * An S2 squash applies to the values that the registers take at the end of that cycle. The F2 result and
   the block loaded into the response register are squashed with it, and an F2 lookup on the snooped line
-  allocates no miss entry in that cycle. A response on the port in the S2 cycle leaves unchanged, two cycles
+  allocates no miss entry in that cycle. A response on the port in the S2 cycle leaves unchanged, one cycle
   before the acknowledge.
 * A squashed miss-status entry takes no more joins and fills nothing. Fetches that were waiting on it are
   squashed with it, since they share its line.
