@@ -233,7 +233,8 @@ fetch_flush is sampled at a clk edge together with any request taken at that edg
 earlier edge whose response has not yet appeared on the port is dropped and gets no response. The request
 taken at the same edge as the flush is kept. A response shown in the flush cycle itself counts as delivered,
 and fetch_rsp_valid is low in the cycle after the flush unless that response is kept. Misses that are already
-allocated are still sent and their fills still complete, and a later request to the same line may join them.
+allocated, also by an F2 in the flush cycle, are still sent and their fills still complete, and a later request
+to the same line may join them.
 
 Misses and refills
 ------------------
@@ -282,7 +283,8 @@ lookup is held for one cycle by the fourth cycle of a fill, which writes the mir
 
 A snoop whose acknowledge comes in cycle k resolves its mirror lookup in cycle k-1. In that cycle it clears the
 valid bit of every way that holds its line, and squashes every in-flight entry on its line, whether the lookup
-hit or missed. For a request taken in cycle a with its response in cycle r, this means the following.
+hit or missed. The lookup of a request squashed before or in its F2 allocates, joins and waits for nothing. For
+a request taken in cycle a with its response in cycle r, this means the following.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +510,8 @@ register return the value from before the write.
      - SQUASHES
      - R
      - snoop lookups that squashed at least one in-flight entry not squashed before, wrapping at 2^32; a
-       response already on the port is not in flight
+       response already on the port is not in flight, and a request that a flush drops at the end of the same
+       cycle is
    * - 0x10
      - ERROR_INJECT
      - RW
