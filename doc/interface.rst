@@ -240,8 +240,8 @@ Misses and refills
 ------------------
 
 A lookup that misses sends at most one miss per line. A line never has two misses outstanding, and a lookup that
-finds its line in an outstanding miss joins it. miss_valid, miss_addr and miss_id hold until the cycle in which
-miss_ready is high. miss_addr[5] names the half that the request wanted, and the L2 returns that half first.
+finds its line in an outstanding miss joins it. A miss takes the lower free miss_id. miss_valid, miss_addr and
+miss_id hold until the cycle in which miss_ready is high. miss_addr[5] names the half that the request wanted, and the L2 returns that half first.
 
 The L2 returns two beats for each miss, on refill_valid with the miss's refill_id, starting at the earliest in
 the cycle after the miss was taken. The first beat is the half named by miss_addr[5] and the second is the other
