@@ -246,8 +246,11 @@ miss_id hold until the cycle in which miss_ready is high. miss_addr[5] names the
 The L2 returns two beats for each miss, on refill_valid with the miss's refill_id, starting at the earliest in
 the cycle after the miss was taken. The first beat is the half named by miss_addr[5] and the second is the other
 half. Beats of the two miss-status entries may interleave. The block takes every beat, so refill has no ready.
-A miss_id is not reused before both of its beats have arrived and its fill has ended. A beat whose refill_id
-has no outstanding miss is ignored.
+A miss_id is not reused before both of its beats have arrived and its fill has ended. A miss is outstanding from
+the cycle before it appears on miss_valid until its miss-status entry frees, in fill cycle 4 or, when it runs no
+fill, as given under Fills against snoops. On the id of an outstanding miss the L2 sends no beat but
+that miss's two. A beat whose refill_id has no outstanding miss in the cycle in which it is on the pins is
+ignored.
 
 The L2 must order a miss after every write to the line whose snoop it has sent to this block. A miss taken
 after that snoop was sent returns the new data. This duty is the cluster's, and the block cannot detect a

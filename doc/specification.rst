@@ -201,8 +201,9 @@ Misses and fills
 
 A miss is allocated in F2 and appears on the miss channel two cycles later, so a request taken in cycle a sends
 its miss at the earliest in cycle a+4. The miss carries the line address and the wanted half, and the
-L2 returns that half first. Each beat passes two stages. A beat whose refill_id names no outstanding miss is
-ignored.
+L2 returns that half first. Each beat passes two stages. A beat counts only if its refill_id names a miss that is
+outstanding in the cycle in which the beat is on the pins, as the interface document defines it (section Misses
+and refills), so a beat in the cycle of the F2 that allocates its id is ignored.
 
 .. list-table::
    :header-rows: 1
