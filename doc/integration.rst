@@ -29,8 +29,9 @@ asserted alone at any time (interface document, section Resets).
 
 A core reset (rst_n) alone empties the block and invalidates every line. From the cycle after the first edge
 that samples rst_n low, fetch_req_ready, fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and
-refill beats and snoops are ignored. Outstanding requests, misses and snoops are dropped without response,
-refill or acknowledge. CONTROL keeps its value, and the two counters and ERROR_INJECT clear. The parent must do
+refill beats and snoops are ignored until the cycle after the first edge that samples rst_n high, in which the
+first request may be taken. Outstanding requests, misses and snoops are dropped without response, refill or
+acknowledge. CONTROL keeps its value, and the two counters and ERROR_INJECT clear. The parent must do
 the following with it, as the interface document requires (sections Resets and Snoops).
 
 * Reset the cluster's miss, refill and snoop endpoints for this block with rst_n, so that no transfer from before
@@ -43,8 +44,6 @@ the following with it, as the interface document requires (sections Resets and S
   for them.
 * Have the front end cancel its outstanding fetches. Requests taken before the reset get no response
   (interface document, section Resets).
-
-The first request may be taken in the cycle after the first edge that samples rst_n high.
 
 A configuration reset (cfg_rst_n) alone returns the configuration slave and CONTROL to their reset state, with
 the cache enabled and parity checked, while the cache keeps running. It does not need the core or the cluster to

@@ -566,15 +566,17 @@ Release 1.0 has no PARITY_ERROR_LOG, and its slave answers 0x14 with SLVERR.
 Resets
 ------
 
-Both resets are synchronous and active low, and each may be asserted alone at any time.
+Both resets are synchronous and active low, and each may be asserted alone at any time. Either reset may be as
+short as one cycle of its clock.
 
 rst_n resets the core domain. From the cycle after an edge that samples rst_n low, fetch_req_ready,
-fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and refill beats and snoops are ignored. Every
+fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and refill beats and snoops are ignored until the
+cycle after the first edge that samples rst_n high, in which the first request may be taken. Every
 line is invalid afterwards, every queue is empty, and outstanding requests, misses and snoops are dropped without
 response, refill or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset
-its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. The first
-request may be taken in the cycle after the first edge that samples rst_n high. CONTROL keeps its value. The two
-counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside the events they serve, so they clear.
+its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. CONTROL
+keeps its value. The two counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside
+the events they serve, so they clear.
 
 cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
 axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
