@@ -188,7 +188,8 @@ A response with fetch_rsp_retry low carries the 32-byte block at fetch_rsp_addr 
 response with fetch_rsp_retry high carries zero data and predecode, and tells the front end to fetch that
 address again. Retry is set exactly when the request was squashed, as defined under Snoops and under
 Invalidate-all. A retry response keeps request order and leaves after the request's last F2, in a+3 at the
-earliest for a request taken in cycle a. Its cycle is otherwise free. A parity error or a disabled cache never causes a retry.
+earliest for a request taken in cycle a. Its cycle is otherwise free. A parity error or a disabled cache never
+causes a retry.
 
 A request taken in cycle a whose line is in the cache, and which has no older request outstanding, returns its
 response in cycle a+3. A request that joins a miss whose wanted half has already arrived (its line has both
