@@ -2,9 +2,10 @@ Omolon-L1I interface
 ====================
 
 Omolon-L1I is the instruction cache of one core. This document gives what is seen at its ports and in its
-registers, in enough detail to verify the block from the outside. Cycle numbers count clk edges. A transfer
-"in cycle n" is one whose valid and ready are both high during cycle n and which is taken at the clk edge that
-ends cycle n. Signals from the block are registered unless the text says otherwise.
+registers, in enough detail to verify the block from the outside. Release 2.1 follows every rule given here.
+Releases 1.0, 1.1 and 2.0 break three of them, which their release notes list under Known faults. Cycle numbers
+count clk edges. A transfer "in cycle n" is one whose valid and ready are both high during cycle n and which is
+taken at the clk edge that ends cycle n. Signals from the block are registered unless the text says otherwise.
 
 Ports
 -----
@@ -268,8 +269,9 @@ Each set has three bits. Bit 0 points at the pair to replace (0 for ways 0 and 1
 the way to replace within ways 0 and 1 (0 for way 0), and bit 2 at the way within ways 2 and 3 (0 for way 2).
 When all four ways are valid, the victim is the way that bit 0 and then bit 1 or bit 2 point at. A hit or a fill
 of way w sets bit 0 and the bit of w's pair to point away from w, and leaves the bit of the other pair as it
-was. Every lookup that hits updates them, even when its request is squashed in the same cycle, and a fill updates
-them in its fourth cycle when it installs its line. The bits reset to zero, and invalidate-all, snoops and parity
+was. A lookup never hits two ways (see Cache enable), so the bits are updated from one way only. Every lookup
+that hits updates them, even when its request is squashed in the same cycle, and a fill updates them in its
+fourth cycle when it installs its line. The bits reset to zero, and invalidate-all, snoops and parity
 errors leave them unchanged. For example, four fills of an empty set leave all three bits at zero, so way 0 is
 the next victim, and a hit on way 0 then moves the victim to way 2.
 
@@ -455,10 +457,11 @@ Cache enable
 With CONTROL.CACHE_ENABLE low, every lookup misses, and a miss is served from its refill beats with no memory
 write. The enable is sampled once, in the cycle that stores a miss's last beat, before any fill cycle. A miss
 that samples it low runs no fill, so it clears no victim and leaves the pseudo-LRU bits alone. One that samples it
-high runs the whole fill, whatever the enable does meanwhile. A line that stays valid while the cache is disabled
-can be filled again into a second way once the cache is enabled. Both copies then hold the same bytes, because
-a write to the line would have invalidated the first, so the AND-OR way select returns the right block and a
-snoop clears both. A change of the enable takes effect within four clk cycles after the write is taken.
+high runs the whole fill, whatever the enable does meanwhile. A lookup made while the cache is disabled misses and
+leaves a valid copy of its line in place. When that miss's fill installs the line in another way, fill cycle 4
+clears every other way of the set whose tag equals the line's, at the same edge that sets the new way. The parity
+bit is not compared. No line is therefore valid in two ways of a set, and a lookup never hits two ways. A
+change of the enable takes effect within four clk cycles after the write is taken.
 
 A change of PARITY_ENABLE, by a write or by cfg_rst_n returning CONTROL to its reset value, also takes effect
 within four clk cycles after the write is taken or after the cfg_clk edge that first samples cfg_rst_n low.
@@ -613,6 +616,8 @@ Requests that meet
      - the fill is squashed; its victim stays invalid
    * - cache enable changed during a fill
      - the sample taken before fill cycle 1 decides the whole fill
+   * - a fill of a line that a lookup made while the cache was disabled left valid in another way
+     - as under Cache enable
    * - AXI read and write to one register in one cycle
      - the read returns the old value
    * - rst_n alone
