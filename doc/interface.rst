@@ -490,8 +490,12 @@ low, and the write is taken in that cycle. An address sent ahead of its data is 
 response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
 least two cfg_clk cycles apart. axi_arready is high whenever axi_rvalid is low. A read is taken when axi_arvalid and axi_arready are high,
 and axi_rvalid rises in the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map,
-including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and has no effect; mapped ones get OKAY. A read and a write taken in the same cycle on one
-register return the value from before the write.
+including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and has no effect. COMMAND and ERROR_INJECT act
+only in the clk domain, one clk edge after the cfg_clk edge that takes the write. A write to either that is taken
+at a cfg_clk edge that samples rst_n low gets SLVERR and has no effect, and this covers every such write while
+rst_n alone is held low. One taken at the first edge that samples rst_n high after a core reset acts as usual.
+Every other access to a mapped address gets OKAY. A read and a write taken in the same cycle on one register
+return the value from before the write.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +584,10 @@ line is invalid afterwards, every queue is empty, and outstanding requests, miss
 response, refill or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset
 its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. CONTROL
 keeps its value. The two counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside
-the events they serve, so they clear.
+the events they serve, so they clear. During the reset, writes to COMMAND and ERROR_INJECT get SLVERR as under
+Configuration registers, and writes to CONTROL and all reads are answered as at any other time. Reads of the
+counters, PARITY_ERROR_LOG and ERROR_INJECT then return 0, but a read taken within four clk cycles after the
+first edge that samples rst_n low may return the value from before the reset.
 
 cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
 axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
@@ -621,7 +628,8 @@ Requests that meet
    * - AXI read and write to one register in one cycle
      - the read returns the old value
    * - rst_n alone
-     - as under Resets; CONTROL keeps its value, the counters and ERROR_INJECT clear
+     - as under Resets; CONTROL keeps its value, the counters and ERROR_INJECT clear, and writes to COMMAND and
+       ERROR_INJECT get SLVERR
    * - cfg_rst_n alone
      - CONTROL returns to its reset value; fetch, miss and snoop traffic continue
    * - parity errors in a fetch lookup and a snoop lookup in one cycle
