@@ -258,13 +258,19 @@ behind a request that waits for a miss-status entry. The fill then owns every me
      - write row {set, 1}, merged
      - write merged row
      - write the same row
-     - valid set and LRU updated unless squashed
+     - valid set, other ways holding the line cleared and LRU updated, unless squashed
 
 The victim is chosen at the start of fill cycle 1 by the rule in the interface document, section Misses and
 refills. Its valid bit is cleared in that cycle, before its data rows are overwritten, so a fill that is squashed
 later leaves the way invalid and never leaves an old tag over new data. A fill squashed during its four cycles
 still runs them all and writes every row. Only one fill runs at a time and no lookup runs during it, so no other
 write can fall between the read of a row and its write-back.
+
+A lookup made while the cache is disabled misses even when its line is valid, and leaves that copy valid. When
+the miss's fill installs the line in another way, fill cycle 4 clears every other way of the set whose tag equals
+the line's, at the edge that sets the new way. The parity bit is left out of this compare. No line is then valid
+in two ways of a set, so a lookup never hits two ways, the AND-OR way select always passes one block, and the
+pseudo-LRU bits are updated from one way only.
 
 The mirror row is built from the tag row read in fill cycle 1, with the filled way merged in, so a fill takes the
 mirror macros in cycle 4 only. The interface document, section Parity, gives what this does to a parity error in
@@ -340,6 +346,10 @@ check them (see Verification).
 * The enable sample governs every write of the fill and its valid bit, whatever the enable does during the
   fill (interface document, section Cache enable). A fill whose data writes were skipped can never mark its
   way valid.
+* No line is valid in two ways of a set (see Misses and fills). Two copies could hold different versions,
+  because the snoop of a write sent after the second copy's miss was taken can wait in the 16-entry snoop queue
+  until after that fill's cycle 4, while the refill carries the new data. Until that snoop's S2, a hit on both
+  ways would return the bitwise OR of the two versions, a block that the L2 never held.
 * Invalidate-all clears all 512 valid bits in the cycle of its pulse on clk. It squashes every request held in
   the fetch queue in that cycle, but not one taken at the edge that ends it, and every miss-status entry and
   fill.
