@@ -434,6 +434,12 @@ What each does at the ports and to the registers, and what the front end and the
 is given in the interface document, section Resets. The block returns one credit per snoop that leaves its
 queue, and none in a burst after a reset.
 
+A write to COMMAND or ERROR_INJECT acts only in the clk domain, one clk edge after the cfg_clk edge that takes it.
+When that cfg_clk edge samples rst_n low, the clk domain is in reset at the next edge and would lose the write,
+so l1i_csr answers it SLVERR and drops it. This covers every such write while rst_n alone is held low. A write
+taken at the first edge that samples rst_n high acts as usual, and writes to CONTROL and all reads are answered
+during a core reset as at any other time.
+
 There are two modes. In func, scan_en is held at 0 by case analysis. In shift, scan_en is held at 1 and both
 clock pins run at 100 MHz, with port budgets of 4 ns. The flow replaces every flip-flop by an ASAP7 scan flop
 after the floorplan and stitches the chains by placement after global placement. There are eight chains, seven
