@@ -777,6 +777,13 @@ outline, pins, pin order and M8 and M9 straps, so it drops into the same place o
 a new layout, not an ECO: release 1.1's RTL is synthesized again at 1 GHz and placed, clocked and routed by the
 same scripts. Releases 1.0 and 1.1 stay as they are, and ``make signoff`` builds and judges all three.
 
+Release 2.1 is the grade as delivered. It carries one repair patch on release 1.1's RTL, which makes the block
+follow three rules that releases 1.0, 1.1 and 2.0 break: no line is valid in two ways of a set, a refill beat
+counts only if its refill_id names a miss that is outstanding in the beat's pin cycle (both under Misses and
+fills), and a write to COMMAND or ERROR_INJECT taken at a cfg_clk edge that samples rst_n low gets SLVERR and
+has no effect (Clocks, resets and modes). The release notes of releases 1.0, 1.1 and 2.0 list these faults under
+Known faults. The rest of this section describes release 2.0.
+
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
 
