@@ -148,9 +148,9 @@ line's block is caught. The model checks these properties:
 - No response that is not a retry carries another line's block or a block older than the last
   acknowledged store to its line.
 - A valid way holds its own line in both halves, and not a version older than the last acknowledged
-  store (this covers a squashed fill, which must leave its victim invalid). A line can be valid in two
-  ways, so both copies must pass. Each trace has one store and each snoop raises its line's version, so a
-  copy that a snoop leaves valid fails this property at the acknowledge. This is how the model checks
+  store (this covers a squashed fill, which must leave its victim invalid). The model lets a line be valid
+  in two ways, so both copies must pass. Each trace has one store and each snoop raises its line's
+  version, so a copy that a snoop leaves valid fails this property at the acknowledge. This is how the model checks
   that a snoop clears every copy.
 - Two ways that hit hold the same block, because the way select ORs them. The F2 lookup compares them.
 - The victim way stays invalid from fill cycle 2 until fill cycle 4.
@@ -187,6 +187,15 @@ in the cycle it is offered and reads each line once, at its first beat. Only one
 happen per trace, and the disable is checked with two lines only (see Pipeline model). The
 configuration clock domain is not modelled, and the enable changes at any clock edge.
 
+The pipeline model leaves out the case in which two copies of a line differ, and with it the clear of
+the older copy in fill cycle 4 (decision 8). In the design, the snoop of a write sent after the second
+copy's miss was taken can wait in the 16-entry snoop queue until after that fill's cycle 4 while the
+refill carries the new data, and a hit on both ways would then return the bitwise OR of two versions.
+The model has two snoop credits and one store per trace, so a snoop waits in its queue for a cycle or two
+at most, and its L2 reads the line at the first beat, so new data reaches a refill only through a snoop
+sent before that beat. That snoop's S2 falls before fill cycle 4 and squashes the miss. The testbench
+covers this case.
+
 Decisions
 ---------
 
@@ -219,10 +228,11 @@ Writing the models required these decisions. The specification states each of th
    whatever the enable does afterwards. A miss that is squashed at any time before fill cycle 1, also
    while the sequencer waits or by an S2 in its last waiting cycle, runs no fill either.
 8. While the cache is disabled, every lookup misses and the valid bits are ignored. Snoops still clear
-   the lines that stay valid. Such a line can be filled again into a second way once the cache is
-   enabled. The two copies hold the same data, because a store to the line would have invalidated the
-   first copy and squashed the miss of the second, so the way select, which ORs every hit way, returns
-   the right block, and a snoop clears both copies.
+   the lines that stay valid. When such a line is filled into another way once the cache is enabled, the
+   design clears every other way of the set whose tag equals the line's in fill cycle 4, at the edge that
+   sets the new way, so no line is valid in two ways. The pipeline model does not make this clear. It
+   lets the line be valid in two ways and checks that both copies hold the same block, which holds at its
+   size (see What the models leave out).
 9. In fill cycle 4 the victim's valid bit is set unless the fill's entry is squashed, including a squash
    by an S2 in that same cycle. An S2 in the same cycle that hits the victim way for its previous line
    does not clear the new line.
@@ -278,10 +288,11 @@ fault in them. The following was learned in doing so:
   most one request can be due when the sequencer's wait begins. At three entries it cannot be dropped.
   When F1 is released with two requests behind the one it waited for, a fill that ignored the lookup
   term would start with the third request due (BUG_FILL_IGNORES_LOOKUP, run at three entries).
-- No reachable state holds two copies of a line with different data, or a copy that a snoop left valid.
-  A second copy can only come from a miss sent while the cache was disabled. A store to the line either
-  squashes that miss in the same S2 that clears the first copy, or clears the first copy before the miss
-  is allocated, so the fill and the old copy never hold different versions.
+- No reachable state of the pipeline model holds two copies of a line with different data, or a copy
+  that a snoop left valid. A second copy can only come from a miss sent while the cache was disabled. In
+  the model a store to the line either squashes that miss in the same S2 that clears the first copy, or
+  clears the first copy before the miss is allocated. Without the clear of decision 8 the design could
+  hold two different copies, as What the models leave out describes.
 - The check of the disable, with lookups that miss while it is low, takes about thirteen times the states
   of the model without it. This is why the pipeline model is now run in two parts.
 
