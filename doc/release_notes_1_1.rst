@@ -135,6 +135,32 @@ check-manifest HANDOFF_MANIFEST=handoff/release-1.1/MANIFEST HANDOFF_DIR=build/h
 The integration notes (section Release 1.1 hand-off set) say what changed against release 1.0's set. Release
 1.0's set stays in handoff/ as it was.
 
+Known faults
+------------
+
+Release 1.1 has the three faults below, as release 1.0 does. Release 2.1, the 1 GHz grade, repairs them, and
+release 1.1 keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - fault
+     - rule broken
+   * - A lookup made while the cache is disabled leaves a valid copy of its line, and the fill of its miss
+       installs the line in a second way. When the snoop of a write to the line waits in the snoop queue until
+       after that fill, a hit before the snoop's lookup can return the bitwise OR of the two versions.
+     - No line is valid in two ways of a set, and a response carries a version of the line that the L2 has
+       held (interface document, sections Cache enable and Fetch).
+   * - A refill beat on a free miss_id, in the cycle of the F2 that allocates that id, is returned as that
+       miss's data.
+     - A beat counts only if its refill_id names a miss that is outstanding in the cycle in which the beat is
+       on the pins (interface document, section Misses and refills).
+   * - A write to ERROR_INJECT or COMMAND while rst_n alone is low is answered OKAY and lost, or acts once
+       after the reset.
+     - Such a write gets SLVERR and has no effect (interface document, sections Configuration registers and
+       Resets).
+
 What is open
 ------------
 
