@@ -6,7 +6,8 @@ It behaves exactly as release 1.1 at the ports in every cycle, with the same lat
 or 4 on a join to a refill buffer, and a snoop acknowledge in 3), and it keeps release 1.0's outline, pins, pin
 order and M8 and M9 straps, so that it drops into the place that release 1.0 takes in the core's floorplan.
 clk runs at 1 GHz and cfg_clk at 500 MHz. The specification gives its design (section Release 2.0), and the
-integration notes what differs for the integrator (section Release 2.0 hand-off set).
+integration notes what differs for the integrator (section Release 2.0 hand-off set). Release 2.1 supersedes
+release 2.0 and repairs the three faults listed under Known faults.
 
 Release 2.0 is signed off. In run grade-route-1 its configuration, signoff/omolon_l1i_1ghz.toml, gave SIGNOFF
 PASS with 31 checks passed, and all 13 of the project's own steps for it passed, the proof of equality with
@@ -122,6 +123,32 @@ and corner, the pin order (equal to release 1.0's), the scan chains and the IR m
 GDS, both netlists and the SPEF are built by ``make handoff-grade`` without dates and listed by size and sha256,
 and ``make check-manifest HANDOFF_MANIFEST=handoff/release-2.0/MANIFEST HANDOFF_DIR=build/handoff-grade``
 confirms a rebuild. The port budgets measured on the grade's own timing are in the integration notes.
+
+Known faults
+------------
+
+Release 2.0 has the three faults below, which it takes from release 1.1's RTL. Release 2.1, the 1 GHz grade with
+one repair patch on that RTL, repairs them and supersedes release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - fault
+     - rule broken
+   * - A lookup made while the cache is disabled leaves a valid copy of its line, and the fill of its miss
+       installs the line in a second way. When the snoop of a write to the line waits in the snoop queue until
+       after that fill, a hit before the snoop's lookup can return the bitwise OR of the two versions.
+     - No line is valid in two ways of a set, and a response carries a version of the line that the L2 has
+       held (interface document, sections Cache enable and Fetch).
+   * - A refill beat on a free miss_id, in the cycle of the F2 that allocates that id, is returned as that
+       miss's data.
+     - A beat counts only if its refill_id names a miss that is outstanding in the cycle in which the beat is
+       on the pins (interface document, section Misses and refills).
+   * - A write to ERROR_INJECT or COMMAND while rst_n alone is low is answered OKAY and lost, or acts once
+       after the reset.
+     - Such a write gets SLVERR and has no effect (interface document, sections Configuration registers and
+       Resets).
 
 What is open
 ------------
