@@ -173,17 +173,18 @@ cfg_clk, which is clk divided by two outside the block, with its rising edges on
 Fetch
 -----
 
-A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does
-not depend on fetch_req_valid. The fetch queue holds FQ_DEPTH requests (12), and a request leaves it in the cycle in
+A request is taken in a cycle in which fetch_req_valid and fetch_req_ready are both high. fetch_req_ready does not
+depend on fetch_req_valid. The fetch queue holds FQ_DEPTH requests (12), and a request leaves it in the cycle in
 which its response is loaded into the response register, the cycle before the response is on the port.
-fetch_req_ready is low while the fetch queue is full (it is registered, so it counts a
-response leaving in the same cycle only one cycle later), while a fill is waiting for or holding the memories, and from the cycle after a clk edge that samples rst_n low until the cycle after the first edge
-that samples it high. It is high in every other cycle. Fills run one at a time. A fill whose beats are in while
-the other miss's fill waits or runs begins to wait in the second cycle after that fill's cycle 4, or in the third
-cycle after an S2 that squashes the waiting fill, so fetch_req_ready is high in the cycle before unless the queue
-is full. A flush empties the queue but for the request taken
-with it, so fetch_req_ready is high in the cycle after a flush unless a fill or a reset holds it low. Every request taken gets exactly one response unless a flush drops it, and responses leave
-in the order of their requests, one per cycle at most.
+fetch_req_ready is low while the fetch queue is full (it is registered, so it counts a response leaving in the same
+cycle only one cycle later), while a fill is waiting for or holding the memories, and from the cycle after a clk
+edge that samples rst_n low until the cycle after the first edge that samples it high. It is high in every other
+cycle. Fills run one at a time. A fill whose beats are in while the other miss's fill waits or runs begins to wait
+in the second cycle after that fill's cycle 4, or in the third cycle after an S2 that squashes the waiting fill, so
+fetch_req_ready is high in the cycle before unless the queue is full. A flush empties the queue but for the request
+taken with it, so fetch_req_ready is high in the cycle after a flush unless a fill or a reset holds it low. Every
+request taken gets exactly one response unless a flush drops it, and responses leave in the order of their
+requests, one per cycle at most.
 
 A response with fetch_rsp_retry low carries the 32-byte block at fetch_rsp_addr and its 32 predecode bits. A
 response with fetch_rsp_retry high carries zero data and predecode, and tells the front end to fetch that
@@ -487,15 +488,15 @@ Configuration registers
 The AXI4-Lite slave has 8-bit addresses and 32-bit data, with no protection signals. axi_awready and axi_wready
 rise together for one cycle in the cycle after the slave sees axi_awvalid and axi_wvalid both high with axi_bvalid
 low, and the write is taken in that cycle. An address sent ahead of its data is therefore never taken alone. The
-response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at
-least two cfg_clk cycles apart. axi_arready is high whenever axi_rvalid is low. A read is taken when axi_arvalid and axi_arready are high,
-and axi_rvalid rises in the next cycle with the data. A write takes effect only where axi_wstrb[0] is set. An address outside the map,
-including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and has no effect. COMMAND and ERROR_INJECT act
-only in the clk domain, one clk edge after the cfg_clk edge that takes the write. A write to either that is taken
-at a cfg_clk edge that samples rst_n low gets SLVERR and has no effect, and this covers every such write while
-rst_n alone is held low. One taken at the first edge that samples rst_n high after a core reset acts as usual.
-Every other access to a mapped address gets OKAY. A read and a write taken in the same cycle on one register
-return the value from before the write.
+response follows in the next cycle. A new write is not taken while axi_bvalid is high, so writes are at least two
+cfg_clk cycles apart. axi_arready is high whenever axi_rvalid is low. A read is taken when axi_arvalid and
+axi_arready are high, and axi_rvalid rises in the next cycle with the data. A write takes effect only where
+axi_wstrb[0] is set. An address outside the map, including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and
+has no effect. COMMAND and ERROR_INJECT act only in the clk domain, one clk edge after the cfg_clk edge that takes
+the write. A write to either that is taken at a cfg_clk edge that samples rst_n low gets SLVERR and has no effect,
+and this covers every such write while rst_n alone is held low. One taken at the first edge that samples rst_n high
+after a core reset acts as usual. Every other access to a mapped address gets OKAY. A read and a write taken in the
+same cycle on one register return the value from before the write.
 
 .. list-table::
    :header-rows: 1
