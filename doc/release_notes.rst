@@ -123,7 +123,8 @@ The command also notes what it left out or estimated. In release-1 these were:
 Known faults
 ------------
 
-Release 1.0 has the three faults below. Release 2.1, the 1 GHz grade, repairs them, and release 1.0 keeps them.
+Release 1.0 has the three faults below. Release 2.1, the 1 GHz grade, repairs them, and release 1.0 keeps them. The
+rules are those of the interface document (Omolon-L1I interface).
 
 .. list-table::
    :header-rows: 1

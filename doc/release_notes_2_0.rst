@@ -128,7 +128,8 @@ Known faults
 ------------
 
 Release 2.0 has the three faults below, which it takes from release 1.1's RTL. Release 2.1, the 1 GHz grade with
-one repair patch on that RTL, repairs them and supersedes release 2.0.
+one repair patch on that RTL, repairs them and supersedes release 2.0. The rules are those of the interface
+document (Omolon-L1I interface).
 
 .. list-table::
    :header-rows: 1
