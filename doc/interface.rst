@@ -3,9 +3,10 @@ Omolon-L1I interface
 
 Omolon-L1I is the instruction cache of one core. This document gives what is seen at its ports and in its
 registers, in enough detail to verify the block from the outside. Release 2.1 follows every rule given here.
-Releases 1.0, 1.1 and 2.0 break three of them, which their release notes list under Known faults. Cycle numbers
-count clk edges. A transfer "in cycle n" is one whose valid and ready are both high during cycle n and which is
-taken at the clk edge that ends cycle n. Signals from the block are registered unless the text says otherwise.
+Releases 1.0, 1.1 and 2.0 break three of them, which their release notes (Omolon-L1I release 1.0, Omolon-L1I
+release 1.1 and Omolon-L1I release 2.0) list under Known faults. Cycle numbers count clk edges. A transfer "in
+cycle n" is one whose valid and ready are both high during cycle n and which is taken at the clk edge that ends
+cycle n. Signals from the block are registered unless the text says otherwise.
 
 Ports
 -----

@@ -158,10 +158,10 @@ The target is four cycles, and we keep the spare cycle for timing. Responses lea
 behind an older miss is written into its entry and leaves after that miss.
 
 A way hits when the cache is enabled, the way is valid, its tag matches, and, with PARITY_ENABLE high, its parity
-bit equals the parity of the lookup's tag computed in F1. A matching way holds the lookup's own tag, so this gives the same result as
-checking the way's stored bits, and it keeps the exclusive-OR tree off the hit path. The full check of every
-valid way, which clears the way and counts the error, runs beside the hit path on every lookup, whatever the
-enable. Its rules are in the interface document, section Parity.
+bit equals the parity of the lookup's tag computed in F1. A matching way holds the lookup's own tag, so this gives
+the same result as checking the way's stored bits, and it keeps the exclusive-OR tree off the hit path. The full
+check of every valid way, which clears the way and counts the error, runs beside the hit path on every lookup,
+whatever the enable. Its rules are in the interface document, section Parity.
 
 F2 takes the valid bits of its set from a register that F1 loads with the next state of the F1 set's row, every
 update of that cycle included, so it holds exactly what the valid-bit flip-flops hold and no ordering rule changes.
@@ -780,9 +780,10 @@ same scripts. Releases 1.0 and 1.1 stay as they are, and ``make signoff`` builds
 Release 2.1 is the grade as delivered. It carries one repair patch on release 1.1's RTL, which makes the block
 follow three rules that releases 1.0, 1.1 and 2.0 break: no line is valid in two ways of a set, a refill beat
 counts only if its refill_id names a miss that is outstanding in the beat's pin cycle (both under Misses and
-fills), and a write to COMMAND or ERROR_INJECT taken at a cfg_clk edge that samples rst_n low gets SLVERR and
-has no effect (Clocks, resets and modes). The release notes of releases 1.0, 1.1 and 2.0 list these faults under
-Known faults. The rest of this section describes release 2.0.
+fills), and a write to COMMAND or ERROR_INJECT taken at a cfg_clk edge that samples rst_n low gets SLVERR and has
+no effect (Clocks, resets and modes). The release notes of releases 1.0, 1.1 and 2.0 (Omolon-L1I release 1.0,
+Omolon-L1I release 1.1 and Omolon-L1I release 2.0) list these faults in their section Known faults. The rest of
+this section describes release 2.0.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
