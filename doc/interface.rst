@@ -581,15 +581,15 @@ short as one cycle of its clock.
 
 rst_n resets the core domain. From the cycle after an edge that samples rst_n low, fetch_req_ready,
 fetch_rsp_valid, miss_valid, snoop_credit and snoop_ack are low, and refill beats and snoops are ignored until the
-cycle after the first edge that samples rst_n high, in which the first request may be taken. Every
-line is invalid afterwards, every queue is empty, and outstanding requests, misses and snoops are dropped without
-response, refill or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset
-its miss, refill and snoop endpoints for this block with rst_n and restart its snoop credit count at 16. CONTROL
-keeps its value. The two counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside
-the events they serve, so they clear. During the reset, writes to COMMAND and ERROR_INJECT get SLVERR as under
-Configuration registers, and writes to CONTROL and all reads are answered as at any other time. Reads of the
-counters, PARITY_ERROR_LOG and ERROR_INJECT then return 0, but a read taken within four clk cycles after the
-first edge that samples rst_n low may return the value from before the reset.
+cycle after the first edge that samples rst_n high, in which the first request may be taken. Every line is invalid
+afterwards, every queue is empty, and outstanding requests, misses and snoops are dropped without response, refill
+or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset its miss, refill and
+snoop endpoints for this block with rst_n and restart its snoop credit count at 16. CONTROL keeps its value. The
+two counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside the events they serve,
+so they clear. During the reset, writes to COMMAND and ERROR_INJECT get SLVERR as under Configuration registers,
+and writes to CONTROL and all reads are answered as at any other time. Reads of the counters, PARITY_ERROR_LOG and
+ERROR_INJECT then return 0, but a read taken within four clk cycles after the first edge that samples rst_n low may
+return the value from before the reset.
 
 cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
 axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
