@@ -1,8 +1,9 @@
-# Release 2.0: the 1 GHz grade of release 1.1, on release 1.0's outline and pins
+# Release 2.1: the 1 GHz grade of release 1.1 with the repair, on release 1.0's outline and pins
 #
-# The grade's RTL is release 1.1's (rtl/ with eco/rtl.patch) and any patch in
-# grade/, applied in that order to a copy. Its flow is the base flow as a
-# variant of its own, with the settings of grade/config.mk.
+# The grade's RTL is release 1.1's (rtl/ with eco/rtl.patch), the repair in
+# grade/rtl.patch and any later patch in grade/, applied in that order to a
+# copy. Its flow is the base flow as a variant of its own, with the settings
+# of grade/config.mk.
 
 GRADE_GOAL    := $(.DEFAULT_GOAL)
 GRADE_VARIANT := grade
@@ -44,18 +45,18 @@ $(GRADE_TARGETS): grade-source
 	$(GRADE_FLOW) $(patsubst grade-%,%,$@)
 
 
-# Release 2.0's hand-off views, in a folder of their own: functional and shift
+# Release 2.1's hand-off views, in a folder of their own: functional and shift
 # models, stand-alone SDCs at 1 GHz, and the grade's own sign-off figures
 GRADE_HANDOFF_DIR := $(FLOW_ROOT)/build/handoff-grade
 GRADE_SIGNOFF := $(FLOW_ROOT)/build/signoff/omolon_l1i_1ghz
 GRADE_HANDOFF_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_MODES="func shift" \
   HANDOFF_SDC_func=$(FLOW_ROOT)/grade/func.sdc HANDOFF_SDC_shift=$(FLOW_ROOT)/eco/shift.sdc HANDOFF_SDC_COPIES= \
   TIMING_MODEL_PARASITICS=$(GRADE_SIGNOFF)/parasitics IR_RUN=$(GRADE_SIGNOFF)/ir \
-  PORT_BUDGETS_SDC=grade/func.sdc PORT_BUDGETS_RELEASE=2.0
-.PHONY: handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade
+  PORT_BUDGETS_SDC=grade/func.sdc PORT_BUDGETS_RELEASE=2.1 CLOCK_OFFSET_SDC=grade/func.sdc
+.PHONY: handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade clock-offset-grade
 # The abstract check reads the grade's own feed points, so they come first.
 handoff-grade: grade-power-sources
-handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade: grade-source
+handoff-grade check-timing-model-grade ir-map-grade port-budgets-grade clock-offset-grade: grade-source
 	$(GRADE_FLOW) $(patsubst %-grade,%,$@) $(GRADE_HANDOFF_VARS)
 
 .DEFAULT_GOAL := $(GRADE_GOAL)
