@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Formal RTL equality of the grade against release 1.1 at every output and macro input"""
+"""Formal RTL equality of the grade against release 1.1 with the repair, at every output and macro input"""
 # The induction cuts both copies at registers, macros and clock gates. Registers
 # of the same name on the same clock load the same next state, so they stay equal
 # under any schedule of clock edges. Where registers do not pair up, the copies
@@ -17,7 +17,7 @@ from collections import defaultdict
 from pathlib import Path
 
 TOP = "omolon_l1i"
-COPIES = ("release_1_1", "grade")
+COPIES = ("reference", "grade")
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64")
 STORAGE = {"$adff", "$adffe", "$aldff", "$aldffe", "$dffe", "$dffsr", "$dffsre", "$sdff", "$sdffe",
            "$sdffce", "$dlatch", "$adlatch", "$dlatchsr", "$sr", "$ff", "$anyinit"}
@@ -248,7 +248,7 @@ def report_induction(result):
         print(f"induction: {names} register{'s' if names > 1 else ''} unproven "
               f"({bits(sum(count for _, count in groups['register']))}), listed in {Path('equiv_status.txt').resolve()}")
     for (name, copy), count in sorted(result["lone"].items())[:10]:
-        print(f"induction: register {name} ({bits(count)}) only in {'release 1.1' if copy == COPIES[0] else 'the grade'}")
+        print(f"induction: register {name} ({bits(count)}) only in {'the reference' if copy == COPIES[0] else 'the grade'}")
     print(f"induction: {sum(result['open'].values())} of {result['proven'] + sum(result['open'].values())} points open, "
           f"so the copies are compared from reset")
 
@@ -381,7 +381,7 @@ model.il
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--release", type=Path, required=True, help="release 1.1 RTL copy")
+    parser.add_argument("--release", type=Path, required=True, help="reference RTL copy: release 1.1 with the repair")
     parser.add_argument("--grade", type=Path, required=True, help="grade RTL copy")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--platform", type=Path, required=True, help="asap7 platform folder of ORFS")
@@ -410,16 +410,16 @@ def main():
         compared = (f"{counts['output_ports']} outputs ({counts['output']} bits), {counts['macros']} macros "
                     f"({counts['macro']} input bits) and {counts['gates']} clock gates ({counts['gate']} input bits)")
         if not first["faults"] and not first["open"]:
-            print(f"PASS: grade RTL equals release 1.1 at {compared} in every cycle; method: one-step induction "
-                  f"(yosys equiv_simple) over {counts['register']} register bits paired by name, from any common "
+            print(f"PASS: grade RTL equals release 1.1 with the repair at {compared} in every cycle; method: "
+                  f"one-step induction (yosys equiv_simple) over {counts['register']} register bits paired by name, from any common "
                   f"state and for any clock schedule, unbounded; {first['proven']} points proved; run time {elapsed()}")
             return 0
         report_induction(first)
 
         second = from_reset(args)
         if second[0] == "equal":
-            print(f"PASS: grade RTL equals release 1.1 at {compared} in every cycle from reset; method: sequential "
-                  f"equivalence (abc dprove) with clk, cfg_clk at half rate and the clock gates modelled, unbounded; "
+            print(f"PASS: grade RTL equals release 1.1 with the repair at {compared} in every cycle from reset; "
+                  f"method: sequential equivalence (abc dprove) with clk, cfg_clk at half rate and the clock gates modelled, unbounded; "
                   f"both resets low for the first four cfg_clk cycles, then free; it leaves out power-up states "
                   f"other than all zero and all one, and scan shift (scan_en held low); run time {elapsed()}")
             return 0
@@ -427,10 +427,10 @@ def main():
             _, cycle, outputs, trace = second
             when = f" at clk cycle {cycle}, {cycle - RESET_STEPS // 2} after the resets end" if cycle else ""
             print(f"from reset: counterexample in {trace}")
-            print(f"FAIL: grade RTL differs from release 1.1: {', '.join(outputs[:8])}{when}; run time {elapsed()}")
+            print(f"FAIL: grade RTL differs from release 1.1 with the repair: {', '.join(outputs[:8])}{when}; run time {elapsed()}")
             return 1
-        print(f"FAIL: grade RTL not proved equal to release 1.1: the induction leaves points open and the proof "
-              f"from reset is undecided ({second[1]}); run time {elapsed()}")
+        print(f"FAIL: grade RTL not proved equal to release 1.1 with the repair: the induction leaves points open "
+              f"and the proof from reset is undecided ({second[1]}); run time {elapsed()}")
         return 1
     except Failure as error:
         print(f"FAIL: grade RTL equality not checked: {error}; run time {elapsed()}")

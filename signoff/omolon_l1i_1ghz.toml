@@ -1,4 +1,4 @@
-# Release 2.0: release 1.1's function at 1 GHz, on release 1.0's outline and pins
+# Release 2.1: release 1.1's function with the repair at 1 GHz, on release 1.0's outline and pins
 include = ["signoff/omolon_l1i_1ghz.limits.toml", "signoff/omolon_l1i.power.toml"]
 design = "grade/design.json"
 # About 55,000 standard cells flat, as for release 1.0
@@ -62,7 +62,7 @@ reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY 
 [[fault]]
 patch = "tests/faults/grade_cache_enable_late.patch"
 command = "make --no-print-directory grade-rtl-equiv"
-says = "FAIL: grade RTL differs from release 1.1"
+says = "FAIL: grade RTL differs from release 1.1 with the repair"
 
 # Release 1.0's final database holds the footprint that the grade drops into.
 [frozen]
@@ -75,25 +75,25 @@ reason = "the grade replaces release 1.0 in the same place of the core's floorpl
 committed = "signoff/omolon_l1i.power.toml"
 built = "build/grade/omolon_l1i.power.toml"
 
-# Release 2.0's hand-off views committed in handoff/release-2.0/, against those that make handoff-grade has just built
+# Release 2.1's hand-off views committed in handoff/release-2.1/, against those that make handoff-grade has just built
 [[rebuilt]]
-committed = "handoff/release-2.0/omolon_l1i.lef"
+committed = "handoff/release-2.1/omolon_l1i.lef"
 built = "build/handoff-grade/omolon_l1i.lef"
 
 [[rebuilt]]
-committed = "handoff/release-2.0/omolon_l1i_*.lib"
+committed = "handoff/release-2.1/omolon_l1i_*.lib"
 built = "build/handoff-grade/omolon_l1i_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release-2.0/*.sdc"
+committed = "handoff/release-2.1/*.sdc"
 built = "build/handoff-grade/*.sdc"
 
 [[rebuilt]]
-committed = "handoff/release-2.0/scan_chains.txt"
+committed = "handoff/release-2.1/scan_chains.txt"
 built = "build/handoff-grade/scan_chains.txt"
 
 [[rebuilt]]
-committed = "handoff/release-2.0/pin_order.txt"
+committed = "handoff/release-2.1/pin_order.txt"
 built = "build/handoff-grade/pin_order.txt"
 
 # The pin order is release 1.0's, so the grade's file equals release 1.0's hand-off.
