@@ -148,3 +148,21 @@ ir-map:
 	python3 $(FLOW_ROOT)/scripts/ir_map.py --def $(IR_DEF) --volts $(IR_SUPPLY_VOLTS) $(IR_REGIONS) \
 	  --out $(HANDOFF_DIR)/ir $(IR_RUN)/VDD.voltage.csv $(IR_RUN)/VSS.voltage.csv \
 	  | tee $(HANDOFF_DIR)/ir/summary.txt; status=($${PIPESTATUS[@]}); test $${status[0]} -eq 0 -a $${status[1]} -eq 0
+
+# Window in which cfg_clk may arrive against clk at the pins, from the worst
+# setup and hold slack of the paths between the two clocks at SS and FF, on
+# the final database with sign-off's parasitics (one session a corner)
+CLOCK_OFFSET_SDC ?= constraints/func.sdc
+.PHONY: clock-offset
+clock-offset:
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  spef=SS; test $$corner = slow || spef=FF; \
+	  OFFSET_CORNER=$$corner OFFSET_ODB=$(HANDOFF_ODB) OFFSET_SDC=$(FLOW_ROOT)/$(CLOCK_OFFSET_SDC) \
+	    OFFSET_SPEF=$(TIMING_MODEL_PARASITICS)/$$spef.spef \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_offset.tcl RUN_LOG_NAME_STEM=clock_offset_$$corner \
+	    >$(HANDOFF_DIR)/clock_offset_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/clock_offset_$$corner.log; exit 1; }; \
+	done
+	python3 $(FLOW_ROOT)/scripts/clock_offset.py --slow $(HANDOFF_DIR)/clock_offset_slow.log \
+	  --fast $(HANDOFF_DIR)/clock_offset_fast.log | tee $(HANDOFF_DIR)/clock_offset.txt; \
+	  status=($${PIPESTATUS[@]}); test $${status[0]} -eq 0 -a $${status[1]} -eq 0

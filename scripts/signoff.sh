@@ -37,7 +37,7 @@ signoff_step() {
 mkdir -p build/signoff-own
 
 # Releases to judge, all three unless SIGNOFF_RELEASES names some
-releases=${SIGNOFF_RELEASES:-1.0 1.1 2.0}
+releases=${SIGNOFF_RELEASES:-1.0 1.1 2.1}
 judged() {
   [[ " $releases " == *" $1 "* ]]
 }
@@ -80,9 +80,9 @@ if judged 1.1; then
 
 fi
 
-# Release 2.0: the 1 GHz grade, judged by its own configuration, with the
+# Release 2.1: the 1 GHz grade, judged by its own configuration, with the
 # proof that its RTL equals release 1.1's at every output and macro input
-if judged 2.0; then
+if judged 2.1; then
   grade=build/flow/results/asap7/omolon_l1i/grade
   step grade-signoff signoff_step build/signoff-own/grade_signoff.log signoff/omolon_l1i_1ghz.toml -j "$jobs" ${SIGNOFF_ARGS:-}
   step grade-rtl-equiv make --no-print-directory grade-rtl-equiv
@@ -95,8 +95,9 @@ if judged 2.0; then
   step grade-clocks make --no-print-directory grade-clock-report CLOCK_STAGE=6_final
   step grade-timing-model make --no-print-directory check-timing-model-grade
   step grade-port-budgets make --no-print-directory port-budgets-grade
+  step grade-clock-offset make --no-print-directory clock-offset-grade
   step grade-ir-map make --no-print-directory ir-map-grade
-  step grade-manifest make --no-print-directory check-manifest HANDOFF_MANIFEST=handoff/release-2.0/MANIFEST \
+  step grade-manifest make --no-print-directory check-manifest HANDOFF_MANIFEST=handoff/release-2.1/MANIFEST \
     HANDOFF_DIR=build/handoff-grade
   step grade-margins python3 scripts/timing_margins.py build/signoff/omolon_l1i_1ghz \
     --output build/signoff-own/grade_timing_margins.rst
