@@ -25,15 +25,15 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the flow to GDS, release 1.1's ECO on it, and release 2.0's
+# Whole sign-off: the flow to GDS, release 1.1's ECO on it, and release 2.1's
 # flow beside them; then the signoff command and the project's own checks for
-# all three. Release 2.0 runs at its own pinned thread count (grade.mk).
+# all three. Release 2.1 runs at its own pinned thread count (grade.mk).
 signoff:
 	mkdir -p build/signoff-own
 	$(MAKE) --no-print-directory grade-final grade-power-sources handoff-grade \
 	  >build/signoff-own/grade_flow.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory final handoff eco-final handoff-eco; built=$$?; \
-	  wait $$grade || { echo "release 2.0's flow failed, see build/signoff-own/grade_flow.log"; built=1; }; \
+	  wait $$grade || { echo "release 2.1's flow failed, see build/signoff-own/grade_flow.log"; built=1; }; \
 	  test $$built -eq 0
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RELEASES="$(SIGNOFF_RELEASES)" \
 	  FLOW_VARIANT=$(FLOW_VARIANT) bash scripts/signoff.sh

@@ -495,8 +495,9 @@ axi_arready are high, and axi_rvalid rises in the next cycle with the data. A wr
 axi_wstrb[0] is set. An address outside the map, including one whose bits [1:0] are not 00, gets SLVERR (2'b10) and
 has no effect. COMMAND and ERROR_INJECT act only in the clk domain, one clk edge after the cfg_clk edge that takes
 the write. A write to either that is taken at a cfg_clk edge that samples rst_n low gets SLVERR and has no effect,
-and this covers every such write while rst_n alone is held low. One taken at the first edge that samples rst_n high
-after a core reset acts as usual. Every other access to a mapped address gets OKAY. A read and a write taken in the
+and this covers every such write while rst_n alone is held low. One taken at an edge that samples rst_n high acts
+as usual, also at the first such edge after a core reset, and also when the next clk edge starts a core reset,
+which then clears what the write set. Every other access to a mapped address gets OKAY. A read and a write taken in the
 same cycle on one register return the value from before the write.
 
 .. list-table::

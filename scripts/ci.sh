@@ -2,7 +2,7 @@
 # Checks of every landing. Release 1.0's run in the foreground: function,
 # four-state reset, global placement with the floorplan check, and early
 # sign-off. Beside them run release 1.1's lock, design and bench, and release
-# 2.0's function checks, global placement with the floorplan check, and early
+# 2.1's function checks, global placement with the floorplan check, and early
 # sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -60,12 +60,12 @@ rm -f build/ci/*.status
 
 # Cores in three fixed groups, 15 in all: 6 for release 1.0's checks and flow,
 # 4 for the function checks of the patched copies (release 1.1's, then release
-# 2.0's) and 5 for release 2.0's flow and early sign-off.
+# 2.0's) and 5 for release 2.1's flow and early sign-off.
 jobs=${CI_JOBS:-6}
 copy_jobs=${CI_COPY_JOBS:-4}
 grade_cores=${CI_GRADE_CORES:-5}
 
-# Both of release 2.0's groups read its patched copy, so it is written first.
+# Both of release 2.1's groups read its patched copy, so it is written first.
 step grade-source make --no-print-directory grade-source
 
 eco_function() {
@@ -93,7 +93,7 @@ grade_early() {
   local placed=missing
   read -r placed _ 2>/dev/null <build/ci/grade-global-place.status
   if [ "$placed" != 0 ]; then
-    echo "not run: release 2.0's global placement did not pass"
+    echo "not run: release 2.1's global placement did not pass"
     return 1
   fi
   signoff_step build/ci/grade_early_signoff.log signoff/omolon_l1i_1ghz.toml \
