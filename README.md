@@ -243,7 +243,8 @@ the bad input named.
 | timing models against the block's own timing, both pairs of release 1.1 | scripts/check_timing_model.tcl (`make check-timing-model`, `make check-timing-model-eco`) | tests/cases/timing_model_shifted_arcs.sed, timing_model_truncated.sed |
 | hand-off views against their manifest | scripts/check_manifest.py (`make check-manifest`) | tests/cases/manifest_changed_digest.txt |
 | release 1.1's macro inputs that equiv leaves undecided, in place of the command (signoff/pending) | scripts/cone_equiv.py (`make cone-equiv-eco`) | tests/cases/cone_equiv_wrong_leaf.sed |
-| release 2.0's RTL equal to release 1.1's at every output, macro input and clock-gate input in every cycle | scripts/rtl_equiv.py (`make grade-rtl-equiv`) | tests/faults/grade_cache_enable_late.patch, planted by the grade's faults check |
+| release 2.1's RTL equal to release 1.1's with the repair (grade/rtl.patch) at every output, macro input and clock-gate input in every cycle | scripts/rtl_equiv.py (`make grade-rtl-equiv`) | tests/faults/grade_cache_enable_late.patch, planted by the grade's faults check |
+| window in which cfg_clk may arrive against clk at the pins, for the integration notes | scripts/clock_offset.tcl and clock_offset.py (`make clock-offset-grade`) | tests/cases/clock_offset_no_fast_hold.log |
 
 scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
 the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
