@@ -1,8 +1,9 @@
 # Release 2.0: the 1 GHz grade of release 1.1, on release 1.0's outline and pins
 #
-# The grade's RTL is release 1.1's (rtl/ with eco/rtl.patch) and any patch in
-# grade/, applied in that order to a copy. Its flow is the base flow as a
-# variant of its own, with the settings of grade/config.mk.
+# The grade's RTL is release 1.1's (rtl/ with eco/rtl.patch) and any
+# grade/rtl*.patch, and its bench is release 1.1's (tb/ with eco/tb.patch) and
+# any grade/tb*.patch, applied in that order to a copy. Its flow is the base
+# flow as a variant of its own, with the settings of grade/config.mk.
 
 GRADE_GOAL    := $(.DEFAULT_GOAL)
 GRADE_VARIANT := grade
@@ -10,7 +11,7 @@ GRADE_SOURCE  := $(FLOW_ROOT)/build/grade/source
 GRADE_STAMPS  := $(FLOW_WORK)/stamps/release-2.0
 GRADE_RESULTS := $(FLOW_WORK)/results/asap7/omolon_l1i/$(GRADE_VARIANT)
 GRADE_RTL_PATCHES := $(FLOW_ROOT)/eco/rtl.patch $(sort $(wildcard $(FLOW_ROOT)/grade/rtl*.patch))
-GRADE_PATCHES := $(GRADE_RTL_PATCHES) $(FLOW_ROOT)/eco/tb.patch
+GRADE_PATCHES := $(GRADE_RTL_PATCHES) $(FLOW_ROOT)/eco/tb.patch $(sort $(wildcard $(FLOW_ROOT)/grade/tb*.patch))
 
 GRADE_SOURCE_HASH := $(call flow_hash,$(GRADE_PATCHES) $(FLOW_RTL) $(sort $(wildcard $(FLOW_ROOT)/tb/*.sv)),source)
 GRADE_SOURCE_STAMP := $(GRADE_STAMPS)/source-$(GRADE_SOURCE_HASH)
