@@ -64,6 +64,23 @@ patch = "tests/faults/grade_cache_enable_late.patch"
 command = "make --no-print-directory grade-rtl-equiv"
 says = "FAIL: grade RTL differs from release 1.1"
 
+# Planted changes: each takes back one of the three repairs of grade/rtl.patch,
+# and the grade's own bench catches it in the run that tests that repair.
+[[fault]]
+patch = "tests/faults/grade_undo_copy_clear.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=control"
+
+[[fault]]
+patch = "tests/faults/grade_undo_stray_beat.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=joins"
+
+[[fault]]
+patch = "tests/faults/grade_undo_reset_refusal.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=core_reset+cfg_reset"
+
 # Release 1.0's final database holds the footprint that the grade drops into.
 [frozen]
 start = "build/flow/results/asap7/omolon_l1i/base/6_final.odb"
