@@ -58,11 +58,28 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the AXI4-Lite slave returns OKAY (00) or SLVERR (10) and never EXOKAY or DECERR, so bit 0 of each response is always low, as the interface specification's AXI4-Lite port table states"
 
 # Planted change: cache_enable taken a clk cycle late in the grade's RTL alone,
-# which the locked bench lets pass (an enable may take up to four cycles).
+# which the bench lets pass (an enable may take up to four cycles).
 [[fault]]
 patch = "tests/faults/grade_cache_enable_late.patch"
 command = "make --no-print-directory grade-rtl-equiv"
 says = "FAIL: grade RTL differs from release 1.1 with the repair"
+
+# Planted changes: each takes back one of the three repairs of grade/rtl.patch,
+# and the grade's own bench catches it in the run that tests that repair.
+[[fault]]
+patch = "tests/faults/grade_undo_copy_clear.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=control"
+
+[[fault]]
+patch = "tests/faults/grade_undo_stray_beat.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=joins"
+
+[[fault]]
+patch = "tests/faults/grade_undo_reset_refusal.patch"
+build = "make --no-print-directory grade-source"
+fails = "bench:run/test=core_reset+cfg_reset"
 
 # Release 1.0's final database holds the footprint that the grade drops into.
 [frozen]
