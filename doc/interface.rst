@@ -587,15 +587,18 @@ afterwards, every queue is empty, and outstanding requests, misses and snoops ar
 or acknowledge. The front end must cancel its outstanding fetches, and the cluster must reset its miss, refill and
 snoop endpoints for this block with rst_n and restart its snoop credit count at 16. CONTROL keeps its value. The
 two counters, PARITY_ERROR_LOG and the ERROR_INJECT bits are core-domain state, kept beside the events they serve,
-so they clear. During the reset, writes to COMMAND and ERROR_INJECT get SLVERR as under Configuration registers,
-and writes to CONTROL and all reads are answered as at any other time. Reads of the counters, PARITY_ERROR_LOG and
+so they clear. A write to COMMAND or ERROR_INJECT taken at a cfg_clk edge that samples rst_n low gets SLVERR and has
+no effect, as under Configuration registers, and writes to CONTROL and all reads are answered during a core reset
+as at any other time. Reads of the counters, PARITY_ERROR_LOG and
 ERROR_INJECT then return 0, but a read taken within four clk cycles after the first edge that samples rst_n low may
 return the value from before the reset.
 
 cfg_rst_n resets the configuration domain. From the cycle after a cfg_clk edge that samples it low, axi_awready,
 axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. CONTROL returns to its reset value, which the cache
 then follows, and the cache keeps running. The counters, PARITY_ERROR_LOG and ERROR_INJECT, being core-domain state,
-keep their values. A command taken in the cycle that first samples cfg_rst_n low may be lost or may still act once.
+keep their values. A write taken at the cfg_clk edge that first samples cfg_rst_n low gets no response but takes
+effect as any other write. A COMMAND or ERROR_INJECT write then acts when that edge samples rst_n high and has no
+effect when it samples rst_n low, and a CONTROL write is undone by the reset at the next cfg_clk edge.
 
 Requests that meet
 ------------------
@@ -632,10 +635,14 @@ Requests that meet
      - the read returns the old value
    * - rst_n alone
      - as under Resets; CONTROL keeps its value, the counters and ERROR_INJECT clear, and writes to COMMAND and
-       ERROR_INJECT get SLVERR
+       ERROR_INJECT taken at a cfg_clk edge that samples rst_n low get SLVERR
    * - cfg_rst_n alone
      - CONTROL returns to its reset value; fetch, miss and snoop traffic continue
    * - parity errors in a fetch lookup and a snoop lookup in one cycle
      - both are counted; with PARITY_ERROR_LOG.VALID low the fetch lookup is logged
    * - CLEAR_PARITY_ERRORS taking effect in the cycle in which a parity error is counted
      - the error is counted and logged after the clear
+   * - CLEAR_SQUASHES taking effect in the cycle in which a squash is counted
+     - the squash is counted after the clear
+   * - an ERROR_INJECT write acting at the clk edge that ends a fill's cycle 4
+     - the bits take the written value, and that fill's rows take the bits' earlier value
