@@ -538,3 +538,85 @@ bits, the mirror or the squash state came up for the project's own review of an 
      - macro_mw is each 1 GHz total less the Liberty view's power at 1 GHz, derived in the specification.
      - the grade's sign-off power report per macro
      - the power report gives each fakeram 2.69 mW of clock-pin power and 0.13 mW of leakage at 1 GHz, and counts the data macros at 4.71 to 4.97 mW, the predecode macros at 2.94 to 2.95 mW and the 128x64 macros at 2.82 to 2.84 mW, once each (run grade-route-1)
+
+Release 2.1: the repair
+-----------------------
+
+Three faults of release 1.1's RTL, which releases 1.0, 1.1 and 2.0 share, were found after release 2.0 by
+working cases through the interface document against the RTL (F1 to F3). Release 2.1 repairs them with one
+patch on release 1.1's RTL, grade/rtl.patch, and the bench of the grade tests each repair inside its existing
+runs (grade/tb.patch). The repair changes the fill, so the change was reviewed once before its layout, by one
+reviewer with the requirements, the specification and the interface document but not the RTL, looking for a
+line valid in two ways, beats that the new rule takes or drops wrongly, and AXI writes around both resets (V1 to
+V3). The reviewer found no fault in the first two rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 20 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - F1
+     - Line L is valid in way X with version B0. With the cache disabled, a fetch of L misses and allocates; the
+       cache is enabled before its last beat, and the snoop of a write of L, sent after the miss was taken,
+       waits behind 13 queued snoops while L's beats carry the new version B1. The fill installs L in way Y
+       with X still valid, and until the snoop's S2 every hit on L returns B0 OR B1 with retry low.
+     - high
+     - Fill cycle 4 clears every other way of the set whose tag equals the line's, from the tag row read in
+       fill cycle 1, so no line is valid in two ways. The reference model's fill does the same.
+     - bench: copy_fill in the control run; planted fault grade_undo_copy_clear
+     - fails on release 2.0's RTL with the OR of both versions, passes on release 2.1's; the faults check
+       catches the planted undo in the control run alone
+   * - F2
+     - Both miss-status entries are free. A fetch's F2 in cycle a+2 allocates entry 0 while a stray beat with
+       refill_id 0 is on the pins. The beat is judged by the entry's state one cycle later, so it is taken as
+       the miss's critical beat and returned with retry low before the L2 answers.
+     - high
+     - A beat counts only if its id named an outstanding miss (from the cycle before it is on miss_valid until
+       its entry frees) in the cycle in which the beat was on the pins.
+     - bench: stray_beats in the joins run, also on an entry whose miss waits behind the other's on the
+       channel; planted fault grade_undo_stray_beat
+     - fails on release 2.0's RTL in all eight rounds, passes on release 2.1's; the faults check catches the
+       planted undo in the joins run alone
+   * - F3
+     - With rst_n low and cfg_rst_n high, a write of 3 to ERROR_INJECT is answered OKAY, and ERROR_INJECT reads
+       0 during and after the reset. A COMMAND write is lost the same way, and one whose crossing spans the
+       release acts once after the reset, so an INVALIDATE_ALL squashes the first request taken after it.
+     - medium
+     - A COMMAND or ERROR_INJECT write taken at a cfg_clk edge that samples rst_n low gets SLVERR and has no
+       effect, judged from the raw rst_n pin, since the clk domain acts on the write at the next clk edge.
+     - bench: core_reset_writes in the core_reset+cfg_reset run; planted fault grade_undo_reset_refusal
+     - fails on release 2.0's RTL on bresp OKAY, passes on release 2.1's; the faults check catches the
+       planted undo in that run alone
+   * - V1
+     - rst_n is low for one cycle, sampled at the edge before cfg_clk edge E. A COMMAND write is taken at E,
+       which samples rst_n high, while the port rule counts that cycle as inside the reset. The Resets section
+       said every write "during the reset" gets SLVERR, and the Configuration registers section that this one
+       acts, so a bench written from Resets would fail a correct design.
+     - low
+     - Both sections and the rst_n row of Requests that meet judge the write by the edge that takes it: SLVERR
+       when that edge samples rst_n low.
+     - bench: core_reset_writes, a write at the first edge that samples rst_n high
+     - documents corrected; the write acts with OKAY on release 2.1
+   * - V2
+     - A COMMAND write is taken at the cfg_clk edge that first samples cfg_rst_n low. axi_bvalid stays low, so no
+       SLVERR can be seen, and the Resets section said such a command "may be lost or may still act once".
+     - low
+     - Such a write gets no response and takes effect as any other: a COMMAND or ERROR_INJECT write acts when
+       that edge samples rst_n high and has no effect when it samples rst_n low, and a CONTROL write is undone
+       by the reset at the next cfg_clk edge.
+     - bench: the core_reset+cfg_reset run
+     - documents corrected
+   * - V3
+     - An ERROR_INJECT write acts at the clk edge that ends a fill's cycle 4, at which that fill's row write
+       clears a set bit. Whether the bit stays set for the next fill, visible in PARITY_ERRORS, was not given,
+       nor whether CLEAR_SQUASHES keeps a squash counted at its own edge.
+     - low
+     - The bits take the written value and that fill's rows take their earlier value. CLEAR_SQUASHES keeps a
+       squash counted in its cycle, as CLEAR_PARITY_ERRORS keeps an error.
+     - bench: the control, squash or parity_log run
+     - documents corrected

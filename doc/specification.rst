@@ -817,7 +817,8 @@ Flow
 ~~~~
 
 The grade is the flow variant ``grade`` (grade.mk, grade/config.mk). ``make grade-source`` applies eco/rtl.patch,
-eco/tb.patch and any grade/rtl*.patch to a copy of rtl/ and tb/ under build/grade/source, and the flow's stages
+the repair in grade/rtl.patch, eco/tb.patch and grade/tb.patch to a copy of rtl/ and tb/ under
+build/grade/source, and the flow's stages
 run on that copy with ABC aimed at 1,000 ps. Floorplan, macro places, pin placement, the grid, the scan flops and
 chains, the clock tree with its early macro branch, repair and the ECO stage are release 1.0's scripts with their
 settings. The grade's stages run at eight threads whatever the base flow gets, since placement and routing repeat
@@ -827,17 +828,17 @@ about 30 GB of the machine's 47. The grade writes its bump feed points to build/
 and its sign-off configuration holds that file equal to signoff/omolon_l1i.power.toml, which releases 1.0 and 1.1
 are judged with.
 
-No RTL change was needed. The placed trial missed only on the F2 hit into the entries' block registers, by
-21.4 ps on 14 endpoints, inside the routing gate of 50 ps, and with the clock tree in and after repair every
-timing class met at global routing (runs grade-trial-1 and grade-route-1). grade/ therefore holds no RTL patch,
-and release 2.0's RTL is release 1.1's.
+No RTL change was needed for the clock. The placed trial missed only on the F2 hit into the entries' block
+registers, by 21.4 ps on 14 endpoints, inside the routing gate of 50 ps, and with the clock tree in and after
+repair every timing class met at global routing (runs grade-trial-1 and grade-route-1). Release 2.0's RTL is
+therefore release 1.1's, and release 2.1's is release 1.1's with the repair and nothing else.
 
-Equality with release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Equality with release 1.1 and the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked bench cannot show that the grade equals release 1.1 in every cycle, since the reference model allows
-some timing (a configuration enable may take up to four clk cycles). ``make grade-rtl-equiv``
-(scripts/rtl_equiv.py) therefore proves the grade's RTL equal to release 1.1's with Yosys at every top-level
+The bench cannot show that the grade equals release 1.1 in every cycle, since the reference model allows some
+timing (a configuration enable may take up to four clk cycles). ``make grade-rtl-equiv`` (scripts/rtl_equiv.py)
+therefore proves the grade's RTL equal to a reference copy with Yosys at every top-level
 output (20 ports, 414 bits), at every input of the 14 SRAM macros (1,558 bits) and at every input of the 34
 clock gates, in every cycle. The macros are cut out inside their wrappers, so their read data are free inputs
 shared by both copies and any memory content is allowed. We pair registers by name and show by one-step
@@ -849,11 +850,16 @@ script proves the copies equal from reset instead, on a model that runs cfg_clk 
 clock gates' latches and holds both resets for four cfg_clk cycles. ABC's dprove proves it without a depth bound
 from an all-zero and an all-one power-up state, and a bounded search of 48 clk cycles names the signals of any
 difference. That proof leaves out scan shift and other power-up states, and both proofs read undefined RTL values
-(out-of-range indexing) as zero. An open point, a time-out or a crash fails the check. Release 2.0's RTL equals
-release 1.1's, so the induction proves all 9,804 points in about a minute. The planted change of
-tests/faults/grade_cache_enable_late.patch, cache_enable registered on clk in the grade alone, fails it with a
-trace in which fetch_req_ready differs 7 cycles after the resets end, and the grade's sign-off configuration
-plants it as a fault.
+(out-of-range indexing) as zero. An open point, a time-out or a crash fails the check.
+
+The reference copy is release 1.1's RTL with the repair (rtl/ with eco/rtl.patch and grade/rtl.patch), since the
+repair changes the ports on purpose and release 1.1 itself no longer matches. The proof therefore states that the
+grade carries release 1.1's function with the repair and nothing else, and it holds any later grade patch to
+that. Today the grade applies no other RTL patch, so the two copies are the same text and the induction proves
+all 9,810 points in about a minute. The repair's own behaviour is shown by the bench's three tests of it, not by
+this proof. The planted change of tests/faults/grade_cache_enable_late.patch, cache_enable registered on clk in
+the grade alone, fails the proof with a trace in which fetch_req_ready differs 8 cycles after the resets end,
+and the grade's sign-off configuration plants it as a fault.
 
 Macro power at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~
