@@ -600,8 +600,10 @@ V3). The reviewer found no fault in the first two rules.
      - low
      - Both sections and the rst_n row of Requests that meet judge the write by the edge that takes it: SLVERR
        when that edge samples rst_n low.
-     - bench: core_reset_writes, a write at the first edge that samples rst_n high
-     - documents corrected; the write acts with OKAY on release 2.1
+     - bench: short_reset_writes in the core_reset+cfg_reset run, writes at the edge after a one-cycle core
+       reset
+     - documents corrected; both writes get OKAY and act on release 2.1, and a refusal that also looks at the
+       registered reset fails the run
    * - V2
      - A COMMAND write is taken at the cfg_clk edge that first samples cfg_rst_n low. axi_bvalid stays low, so no
        SLVERR can be seen, and the Resets section said such a command "may be lost or may still act once".
@@ -609,8 +611,9 @@ V3). The reviewer found no fault in the first two rules.
      - Such a write gets no response and takes effect as any other: a COMMAND or ERROR_INJECT write acts when
        that edge samples rst_n high and has no effect when it samples rst_n low, and a CONTROL write is undone
        by the reset at the next cfg_clk edge.
-     - bench: the core_reset+cfg_reset run
-     - documents corrected
+     - bench: cfg_reset_writes in the core_reset+cfg_reset run, with rst_n high and low at that edge
+     - documents corrected; passes on release 2.1, and fails when the command requests reset on the cfg_rst_n
+       pin, when the core-reset refusal is dropped or when a CONTROL write outlives the reset
    * - V3
      - An ERROR_INJECT write acts at the clk edge that ends a fill's cycle 4, at which that fill's row write
        clears a set bit. Whether the bit stays set for the next fill, visible in PARITY_ERRORS, was not given,
@@ -618,5 +621,6 @@ V3). The reviewer found no fault in the first two rules.
      - low
      - The bits take the written value and that fill's rows take their earlier value. CLEAR_SQUASHES keeps a
        squash counted in its cycle, as CLEAR_PARITY_ERRORS keeps an error.
-     - bench: the control, squash or parity_log run
-     - documents corrected
+     - bench: inject_at_fill_end in the control run and clear_against_squash in the squash run
+     - documents corrected; both pass on release 2.1, and a clear that drops the squash counted in its own
+       cycle fails the squash run, which the bench did not see before
