@@ -218,9 +218,9 @@ three routing steps took 2 hours 35 minutes one after another, with a peak of 32
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | bad inputs on which each own check is seen to fail, and the planted reroute case |
 | tests/faults/ | the faults that the signoff command plants, each a patch |
-| handoff/ | release 1.0's committed hand-off views and their manifest, release 1.1's in handoff/release-1.1/ and release 2.0's in handoff/release-2.0/ (scripts/handoff_manifest.py) |
+| handoff/ | release 1.0's committed hand-off views and their manifest, release 1.1's in handoff/release-1.1/ and release 2.1's in handoff/release-2.1/ (scripts/handoff_manifest.py) |
 | eco/ | release 1.1: the RTL and bench patches, its design file, shift constraints and flow settings, the netlist patch script and the ECO stage |
-| grade/ | release 2.0: its design file, 1 GHz constraints for sign-off and for the flow, and flow settings; grade.mk holds its make targets |
+| grade/ | release 2.1: the repair (rtl.patch) and its bench (tb.patch) on release 1.1's, its design file, 1 GHz constraints for sign-off and for the flow, and flow settings; grade.mk holds its make targets |
 
 ## Own checks
 
@@ -249,8 +249,10 @@ the bad input named.
 scripts/timing_margins.py is a report, not a check: after each whole run it lists, per mode, corner and check,
 the ten worst endpoints of each path group and the endpoints within 10 and 35 ps of a miss
 (build/signoff-own/timing_margins.rst). It fails on a line that it cannot read
-(tests/cases/timing_margins_cut_row.tsv). The signoff command's faults check plants the five patches of
-tests/faults/ (signoff/omolon_l1i.toml names the run or check that must catch each).
+(tests/cases/timing_margins_cut_row.tsv). The signoff command's faults check plants the patches of
+tests/faults/: five in release 1.0's configuration and four in release 2.1's, three of them taking back one part
+of the repair each (signoff/omolon_l1i.toml and signoff/omolon_l1i_1ghz.toml name the run or check that must
+catch each).
 
 ## Tools
 
@@ -263,14 +265,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.0's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (11 minutes 14 seconds in a rehearsal of .ci/run on a fresh clone with an empty HOME, with a flow run beside it) |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.1's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (11 minutes 14 seconds in a rehearsal of .ci/run on a fresh clone with an empty HOME, with a flow run beside it) |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
-| `make signoff` | the flow to GDS, release 1.1's ECO on it and release 2.0's flow beside them, the hand-off views of all three releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv, and `SIGNOFF_RELEASES` (for example `2.0`) judges only the releases named |
+| `make signoff` | the flow to GDS, release 1.1's ECO on it and release 2.1's flow beside them, the hand-off views of all three releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv, and `SIGNOFF_RELEASES` (for example `2.1`) judges only the releases named |
 | `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-stage`, `make eco-final` | release 1.1: the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, its synthesis with the flow's script, the functional patch between the two netlists (eco/netlist_patch.py), the ECO stage on release 1.0's final database (eco/apply.tcl) and the flow's final steps to its GDS |
 | `make handoff` | release 1.0's set: GDS, logic and physical netlists, LEF, SPEF, slow and fast Liberty, SDCs, pin order and scan chains in build/handoff/, with the abstract check |
 | `make handoff-eco` | release 1.1's set in build/handoff-eco/: the same views of the ECO database, with shift-mode models and stand-alone SDCs by mode and corner |
-| `make grade-source`, `make grade-place`, `make grade-global-route`, `make grade-final`, `make handoff-grade`, `make grade-rtl-equiv` | release 2.0: the patched copy in build/grade/source, the grade's flow stages (any stage of the base flow with the prefix `grade-`, at its pinned eight threads), its hand-off set in build/handoff-grade/, and the RTL equality proof against release 1.1; `make grade-place-report REPORT_STAGE=5_1_grt` reports the timing classes on a placed or routed database |
-| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map`, `make check-timing-model-eco`, `make ir-map-eco`, `make check-timing-model-grade`, `make port-budgets-grade`, `make ir-map-grade` | the hand-off abstract and timing models against the layout and the block's own timing, and the IR maps |
+| `make grade-source`, `make grade-place`, `make grade-global-route`, `make grade-final`, `make handoff-grade`, `make grade-rtl-equiv` | release 2.1: the patched copy in build/grade/source, the grade's flow stages (any stage of the base flow with the prefix `grade-`, at its pinned eight threads), its hand-off set in build/handoff-grade/, and the RTL equality proof against release 1.1 with the repair; `make grade-place-report REPORT_STAGE=5_1_grt` reports the timing classes on a placed or routed database |
+| `make check-abstract`, `make check-timing-model`, `make port-budgets`, `make ir-map`, `make check-timing-model-eco`, `make ir-map-eco`, `make check-timing-model-grade`, `make port-budgets-grade`, `make ir-map-grade`, `make clock-offset-grade` | the hand-off abstract and timing models against the layout and the block's own timing, the IR maps, and the window of cfg_clk's arrival against clk |
 | `make check-manifest` | every view of a set against its manifest (`HANDOFF_MANIFEST`, `HANDOFF_DIR`) |
 | `make reroute-case` | the ECO stage's reroute session on a planted case: a copy of the routed block with the wires of four nets of one scan flop taken out (tests/cases/reroute_planted.tcl) |
 | `make model` | the Murphi models (outside CI, about five minutes each) |
