@@ -4,8 +4,8 @@ Omolon-L1I integration notes
 Omolon-L1I is delivered as one hardened block, omolon_l1i, placed once beside each of the eight cores. These
 notes list what the core and cluster around it must provide. The ports and registers are specified in the
 interface document (Omolon-L1I interface), and the design itself in the specification (Omolon-L1I
-specification). Releases 1.0 and 1.1 run at 850 MHz, and the figures below are theirs. Release 2.0, the 1 GHz
-grade, takes the same place and pins, and section Release 2.0 hand-off set says what differs for it.
+specification). Releases 1.0 and 1.1 run at 850 MHz, and the figures below are theirs. Release 2.1, the 1 GHz
+grade, takes the same place and pins, and section Release 2.1 hand-off set says what differs for it.
 
 Clocks
 ------
@@ -14,7 +14,8 @@ The block has two clock pins. clk is the 850 MHz core clock. cfg_clk is clk divi
 with its rising edges on rising edges of clk. The block times the two as synchronous clocks, edge-aligned at its
 pins, and paths between them are ordinary timed paths with no synchronizer. The parent must therefore deliver both
 from one source with the same latency at the pins, and time the two together. Any difference in arrival between
-the pins adds directly to the paths that cross between the domains.
+the pins adds directly to the paths that cross between the domains. For release 2.1 the window that those paths
+allow is given under Release 2.1 hand-off set. It was not measured for releases 1.0 and 1.1.
 
 The AXI4-Lite ports and cfg_rst_n are timed against cfg_clk, with 1,200 ps outside the block. Every other
 signal port is timed against clk, with 470 ps outside the block on the fetch interfaces and 590 ps on miss,
@@ -268,44 +269,54 @@ The set differs from release 1.0's in four ways.
   The shift pair carries scan_en's setup and hold arcs against clk, which the functional pair has no use for,
   and ``make check-timing-model-eco`` holds both pairs to the block's own timing within 2 ps or 2%.
 
-Release 2.0 hand-off set
+Release 2.1 hand-off set
 ------------------------
 
-Release 2.0 is a 1 GHz grade of release 1.1: the same function at the ports in every cycle, on release 1.0's
-outline, pins and pin order, so it drops into the place that release 1.0 takes in the core's floorplan. It is a
-layout of its own, placed, clocked and routed afresh from release 1.1's RTL. ``make handoff-grade`` writes its
-views into build/handoff-grade/, and handoff/release-2.0/ holds the committed ones with their MANIFEST. The set
-has the same views and the same form as release 1.1's (stand-alone SDCs by mode and corner, functional and shift
-timing models, dateless GDS and SPEF).
+Release 2.1 is the 1 GHz grade as delivered: release 1.1's function with the repair of three faults (interface
+document, opening section), on release 1.0's outline, pins and pin order, so it drops into the place that release
+1.0 takes in the core's floorplan. It is a layout of its own, placed, clocked and routed afresh from release
+1.1's RTL with the repair patch. It supersedes release 2.0, whose hand-off set is not kept. ``make
+handoff-grade`` writes its views into build/handoff-grade/, and handoff/release-2.1/ holds the committed ones with
+their MANIFEST. The set has the same views and the same form as release 1.1's (stand-alone SDCs by mode and
+corner, functional and shift timing models, dateless GDS and SPEF).
 
 What stays as in release 1.0:
 
-* The footprint, 232.848 x 174.960 um, every pin's shape, layer and place, and the pin order. handoff/release-2.0/pin_order.txt
-  equals handoff/pin_order.txt, and the grade's sign-off holds ports, pins, pin order and outline to release
-  1.0's final database.
+* The footprint, 232.848 x 174.960 um, every pin's shape, layer and place, and the pin order.
+  handoff/release-2.1/pin_order.txt equals handoff/pin_order.txt, and the grade's sign-off holds ports, pins,
+  pin order and outline to release 1.0's final database.
 * The M8 and M9 straps, so the bump feed points and the abstract's VDD and VSS pins are where they were. The
   grade's flow writes its feed points from its own floorplan, and its sign-off holds them equal to
   signoff/omolon_l1i.power.toml.
 * The scan ports and the eight chains, ordered by the clock tree as before. The chains' flops and order are the
-  grade's own, so scan patterns come from handoff/release-2.0/scan_chains.txt.
+  grade's own, so scan patterns come from handoff/release-2.1/scan_chains.txt.
 
 What differs:
 
+* Function. A COMMAND or ERROR_INJECT write taken at a cfg_clk edge that samples rst_n low gets SLVERR, so
+  software that configures the block during a core reset must write those registers after rst_n rises (interface
+  document, sections Configuration registers and Resets). The other two repairs change nothing that a correct
+  cluster or front end relies on.
 * Clocks and budgets. clk is 1 GHz and cfg_clk 500 MHz, still divided by two outside the block and edge-aligned
   with clk. The budgets outside the block are 400 ps on the fetch interfaces, 502 ps on miss, refill, snoop and
   rst_n, and 1,021 ps of 2,000 on AXI4-Lite and cfg_rst_n. Scan shift is unchanged at 100 MHz with 4 ns.
+* Arrival of cfg_clk against clk. The paths between the two clocks leave release 2.1, at SS and FF on its
+  extracted layout, +64.9 ps of setup and +35.6 ps of hold from cfg_clk to clk and +115.4 ps and +22.1 ps from
+  clk to cfg_clk, beyond the 35 ps and 10 ps of uncertainty (``make clock-offset-grade``, run repair-1). A later
+  cfg_clk takes from the first setup and the second hold, so cfg_clk may arrive at its pin up to 35.6 ps before
+  and 22.1 ps after clk, on top of that uncertainty. The hand-off SDCs keep the clocks edge-aligned.
 * Timing models and SDCs. Every arc of the Liberty models and every resolved port delay in the SDCs is the
-  grade's own, from its own layout and clock tree. A parent that instantiated release 1.0 or 1.1 must read the
-  new pair for each mode.
-* Power. At the virus workload's activity and the typical corner the block draws 73.6 mW at 1 GHz, against
-  62.7 mW for release 1.1 at 850 MHz, with the specification's macro powers scaled with the clock. The static
-  drop at that load is 7.02 mV (1.00% of 0.7 V) on VSS and 6.11 mV on VDD, beside the mirror macros and the
-  middle clock buffer as before (handoff/release-2.0/ir/, run grade-route-1). Both figures are estimates.
+  grade's own, from its own layout and clock tree. A parent that instantiated release 1.0, 1.1 or 2.0 must read
+  the new pair for each mode.
+* Power. At the virus workload's activity and the typical corner the block draws 74.0 mW at 1 GHz,
+  with the specification's macro powers scaled with the clock. The static drop at that load is 6.97 mV (1.00% of
+  0.7 V) on VSS and 6.37 mV on VDD, beside the mirror macros and the middle clock buffer as before
+  (handoff/release-2.1/ir/, run repair-1). Both figures are estimates.
 
 The port budgets below are measured on the grade's own timing (``make port-budgets-grade``), in the same form as
 release 1.0's under Timing at the ports.
 
-.. include:: port_budgets_2_0.inc
+.. include:: port_budgets_2_1.inc
 
 Timing at the ports
 -------------------

@@ -117,12 +117,12 @@ Figures that rest on the typical-only fakeram views or on the specification's ma
 Hand-off set
 ------------
 
-handoff/release-2.0/ holds the committed views and their MANIFEST: the abstract, which is byte for byte release
-1.0's, the slow and fast Liberty models in functional and in shift mode, stand-alone SDCs at 1 GHz for each mode
-and corner, the pin order (equal to release 1.0's), the scan chains and the IR maps at the 1 GHz virus load. The
-GDS, both netlists and the SPEF are built by ``make handoff-grade`` without dates and listed by size and sha256,
-and ``make check-manifest HANDOFF_MANIFEST=handoff/release-2.0/MANIFEST HANDOFF_DIR=build/handoff-grade``
-confirms a rebuild. The port budgets measured on the grade's own timing are in the integration notes.
+Release 2.0's committed views and their MANIFEST stand in handoff/release-2.0/ at commit d01d1f9: the abstract,
+which is byte for byte release 1.0's, the slow and fast Liberty models in functional and in shift mode,
+stand-alone SDCs at 1 GHz for each mode and corner, the pin order (equal to release 1.0's), the scan chains and
+the IR maps at the 1 GHz virus load. The GDS, both netlists and the SPEF were built by ``make handoff-grade``
+without dates and listed by size and sha256. Release 2.1's set has replaced them in later commits, since ``make``
+now builds the grade with the repair.
 
 Known faults
 ------------

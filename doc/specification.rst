@@ -783,7 +783,7 @@ counts only if its refill_id names a miss that is outstanding in the beat's pin 
 fills), and a write to COMMAND or ERROR_INJECT taken at a cfg_clk edge that samples rst_n low gets SLVERR and has
 no effect (Clocks, resets and modes). The release notes of releases 1.0, 1.1 and 2.0 (Omolon-L1I release 1.0,
 Omolon-L1I release 1.1 and Omolon-L1I release 2.0) list these faults in their section Known faults. The rest of
-this section describes release 2.0.
+this section describes the grade, which both share, with release 2.0's figures where a run is named.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~

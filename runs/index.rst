@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - repair-1
+     - 62f9ecf
+     - release 2.1, the grade with the repair, to GDS beside releases 1.0 and 1.1 in one build from an empty folder: release 2.1 SIGNOFF PASS (31 checks, record written), own steps 13 of 14 (the four-state reset check cannot elaborate one line under Icarus, pending); release 1.0 SIGNOFF PASS with --release, release 1.1 SIGNOFF FAIL on equiv alone as before; the figures here are release 2.1's; see record
+     - +11.9
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 7,490
    * - release-2-0
      - 953ca29
      - all three releases: make signoff with --release from a clean clone and an empty build folder, the flows side by side with their routers taking turns, 4 h 41 min: release 1.0 SIGNOFF PASS (31 checks), release 2.0 SIGNOFF PASS (32 checks), release 1.1 SIGNOFF FAIL on equiv alone (the tool row) as before; own steps 36 of 37; every figure as the runs before; the figures here are release 2.0's; see record
@@ -357,6 +366,7 @@ Records
 
 .. toctree::
 
+   repair-1
    release-2-0
    grade-route-1
    grade-trial-1

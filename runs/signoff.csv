@@ -44,15 +44,15 @@ omolon_l1i_1ghz,bench_snoop_ack_cycles,3
 omolon_l1i_1ghz,bench_snoop_lookups_per_kcycle,1000
 omolon_l1i_1ghz,bench_workload_end_ns,3220
 omolon_l1i_1ghz,bench_workload_start_ns,1220
-omolon_l1i_1ghz,cell_area_um2,7467.6
+omolon_l1i_1ghz,cell_area_um2,7490.31
 omolon_l1i_1ghz,core_area_um2,38996
 omolon_l1i_1ghz,die_area_um2,40739.1
 omolon_l1i_1ghz,excepted_endpoints,0
 omolon_l1i_1ghz,exceptions,1
-omolon_l1i_1ghz,hold_slack_ns,0.000617
+omolon_l1i_1ghz,hold_slack_ns,0.004525
 omolon_l1i_1ghz,period_ns,1
-omolon_l1i_1ghz,power_mw,73.6051
-omolon_l1i_1ghz,setup_slack_ns,0.000462
-omolon_l1i_1ghz,synth_cells,51438
-omolon_l1i_1ghz,timed_endpoints,42654
-omolon_l1i_1ghz,wire_length_um,587079
+omolon_l1i_1ghz,power_mw,74.0206
+omolon_l1i_1ghz,setup_slack_ns,0.011924
+omolon_l1i_1ghz,synth_cells,51159
+omolon_l1i_1ghz,timed_endpoints,42684
+omolon_l1i_1ghz,wire_length_um,603906

@@ -28,7 +28,7 @@ read_sdc $::env(OFFSET_SDC)
 set_propagated_clock [all_clocks]
 
 # Slacks in the libraries' time unit, which the check below holds to ps
-if { [sta::unit_scale time] != 1e-12 } {
+if { abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6 } {
   puts "FAIL units: the time unit is [sta::unit_scale time] s, not 1 ps"
   exit 1
 }

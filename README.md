@@ -14,8 +14,9 @@ the project's own checks. The verdict was SIGNOFF PASS, 31 checks passed (the pl
 hand-off views and the record among them), and every own check passed (runs/release-1.rst). Its layout is that of
 run `route-6`, to the last digit of every recorded figure. Release 1.1 adds a parity error location register
 by functional ECO on that layout, with its own sign-off configuration and hand-off set; it is not signed off
-yet, with one equivalence item open (see Release 1.1). Release 2.0 is a 1 GHz grade of release 1.1 on release
-1.0's outline and pins, a layout of its own (see Release 2.0).
+yet, with one equivalence item open (see Release 1.1). Release 2.1 is the 1 GHz grade of release 1.1 with the
+repair of three faults that releases 1.0 and 1.1 keep, on release 1.0's outline and pins, a layout of its own
+(see Release 2.1).
 
 ![Routed and filled layout of run route-6, 232.848 x 174.960 um](doc/images/routed.png)
 
@@ -113,6 +114,8 @@ order, the scan chains and the IR maps with their summary, committed, and the GD
 built by `make handoff` and listed by sha256 in handoff/MANIFEST. The release notes (doc/release_notes.rst) say
 the same for the integrator, with the checks that judged nothing and the signoff command's notes, and the
 integration notes say how to use each view, with the port budgets from release-1 (`make port-budgets`).
+Release 1.0 stays as built, with the three faults that release 2.1 repairs; its release notes list them under
+Known faults.
 
 ## Release 1.1
 
@@ -149,7 +152,8 @@ for it: it proves all 8 cones equal by their algebraic normal forms. Release 1.0
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-1-1`) | SIGNOFF OPEN (equiv:macros pending); with `--release`, SIGNOFF FAIL on that row alone (`release-1-1`) |
 
 The record of the ECO runs is runs/eco-log-1.rst and runs/eco-log-2.rst, and the release notes for 1.1 are in
-doc/release_notes_1_1.rst. The review of the change and the findings on release 1.0's hand-off set are rows E1
+doc/release_notes_1_1.rst, which list under Known faults the three faults that release 2.1 repairs. Release 1.1
+stays as built. The review of the change and the findings on release 1.0's hand-off set are rows E1
 to E6, C1 to C5 and H1 to H4 of the design review. Run `release-1-1` (runs/release-1-1.rst) was
 `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release` in a fresh clone of commit 40d6242 with an
 empty build folder, 2 hours 50 minutes for both releases. Release 1.0 gave SIGNOFF PASS again. Release 1.1 gave
@@ -158,50 +162,53 @@ passed. Of the own steps 23 passed and only eco-signoff failed: the own proof of
 check of release 1.1's 18 views, dateless GDS and SPEF included, passed. Every figure equalled `base-2`'s and
 `eco-log-2`'s. Three more DRC draws of release 1.1's layout (`--seed` 2 to 4, 87 windows each) passed too.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a 1 GHz grade of release 1.1 for a faster part of the processor: release 1.1's function, the same
-at the ports in every cycle, on release 1.0's outline, pins, pin order and M8 and M9 straps, so that it drops
-into the same place of the core's floorplan. It is a layout of its own. The flow variant `grade` (grade.mk,
-grade/) synthesizes release 1.1's RTL again at 1 GHz and places, clocks and routes it with release 1.0's
-scripts at a pinned eight threads (specification, section Release 2.0). No RTL change was needed, so grade/ holds
-no RTL patch, and `make grade-rtl-equiv` proves the grade's RTL equal to release 1.1's at every output, macro
-input and clock-gate input in every cycle. Its configuration is signoff/omolon_l1i_1ghz.toml with the locked
-1 GHz limits, its hand-off set is in handoff/release-2.0/, and its release notes are doc/release_notes_2_0.rst.
-Its layout picture, drawn like the one above by `make grade-layout-image IMAGE_RESOLUTION=0.25` from run
-`grade-route-1`, is doc/images/routed_1ghz.png.
+Release 2.1 is the 1 GHz grade as delivered, for a faster part of the processor: release 1.1's function with one
+repair patch on its RTL (grade/rtl.patch), on release 1.0's outline, pins, pin order and M8 and M9 straps, so
+that it drops into the same place of the core's floorplan. The repair makes the block follow three rules of the
+interface document that releases 1.0, 1.1 and 2.0 break: no line is valid in two ways of a set (a hit could
+return the bitwise OR of two versions of a line), a refill beat counts only on an id that names an outstanding
+miss in its pin cycle (a stray beat in the allocating F2's cycle was taken as the miss's data), and a COMMAND or
+ERROR_INJECT write taken at a cfg_clk edge that samples rst_n low gets SLVERR (it was answered OKAY and lost).
+The bench of the grade (grade/tb.patch) tests each repair inside its twelve runs, each test fails on release
+2.0's RTL, and three planted faults that take back one repair each are caught by the faults check. The flow
+variant `grade` (grade.mk, grade/) synthesizes the repaired RTL at 1 GHz and places, clocks and routes it with
+release 1.0's scripts at a pinned eight threads (specification, section Release 2.0), and `make grade-rtl-equiv`
+proves its RTL equal to release 1.1's with the repair at every output, macro input and clock-gate input in every
+cycle. Its configuration is signoff/omolon_l1i_1ghz.toml with the locked 1 GHz limits, its hand-off set is in
+handoff/release-2.1/, and its release notes are doc/release_notes_2_1.rst. Its layout picture, drawn like the
+one above by `make grade-layout-image IMAGE_RESOLUTION=0.25` from run `repair-1`, is
+doc/images/routed_1ghz.png.
 
-In run `grade-route-1` (runs/grade-route-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks
-passed, and all 13 of its own steps passed, the RTL equality proof among them. The same configuration with
-`--release`, whose bars let nothing stand open and which compares the record, then gave SIGNOFF PASS on the same
-layout with 32 checks passed, record 21 of 21 among them. signoff/pending holds no row for release 2.0. Run
-`release-2-0` (runs/release-2-0.rst) then built and judged all three releases with one `make signoff
-FLOW_CORES=14 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release` in a fresh clone of commit 953ca29 with an empty build
-folder: release 2.0 and release 1.0 gave SIGNOFF PASS, and release 1.1 SIGNOFF FAIL on its equivalence tool row
-alone, as before. Every figure equalled the runs' before it.
+In run `repair-1` (runs/repair-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks passed, the
+four planted faults and the 13 committed views among them, with the record written. Of its own steps 12 passed
+and one failed: the four-state reset check cannot elaborate one line of the repair under Icarus, so it stands
+in signoff/pending (row grade-reset-x) with its stand-in, the same loop as a generate loop proved equal to the
+delivered RTL and passing the check. Releases 1.0 and 1.1 were rebuilt and judged in the same build with
+`--release`: release 1.0 gave SIGNOFF PASS (31 checks), release 1.1 SIGNOFF FAIL on its equivalence tool row
+alone, as before, with every other own step passing. The build ran stage by stage from committed files, so one
+`make signoff` with `--release` from a clean clone has not yet run on release 2.1, and release 2.1 is not signed
+off for release until it has.
 
-| target | specification (1 GHz limits) | release 1.1 (`eco-log-2`, 850 MHz) | release 2.0 (`grade-route-1`, 1 GHz) |
+| target | specification (1 GHz limits) | release 2.0 (`grade-route-1`) | release 2.1 (`repair-1`) |
 |---|---|---|---|
-| function | bench passes, coverage, mutants | 12 runs pass | 12 runs pass at 1 GHz on the RTL and on the synthesized and final netlists; 100% of 399 lines and 202 branches; 29 of 30 mutants and 20 of 20 in control logic caught |
+| function | bench passes, coverage, mutants | 12 runs pass | 12 runs pass at 1 GHz on the RTL and on the synthesized and final netlists, the three tests of the repair and four of the review's cases among them; 100% of 408 lines and 206 branches; 29 of 30 mutants and 20 of 20 in control logic caught |
 | throughput, latency | 1 block and 1 snoop lookup a cycle (32 GB/s); hit within 4 cycles; acknowledge within 5 | 1000, 1000 per kcycle; 3; 3 | 1000, 1000 per kcycle; 3; 3 |
-| same as release 1.1 in every cycle | every output and macro input | - | proved by induction on all 9,804 points (`make grade-rtl-equiv`); the planted late cache_enable fails it |
-| setup | closed in both modes at SS with OCV | +10.0 ps | +0.46 ps (func, SS, squash_line[29] to fetch_rsp_data[82]); +5,113 ps in shift |
-| hold | closed at SS and FF | +6.0 ps (FF) | +0.62 ps (FF, rst_n to core_reset_n) |
-| clock tree | macros about 80 ps early, clk and cfg_clk balanced | skew 52.7 ps, slew 43.7 ps | skew 50.7 ps, slew 43.0 ps, clk insertion 459.1 ps at SS, macros 87.6 ps ahead |
-| static IR drop | at most 2.4% at virus power | 0.86% (6.00 mV, VSS) | 1.00% (7.02 mV, VSS), at the 1 GHz macro loads |
-| SLVT share | at most 35% of cells | 14.7% | 16.0% |
-| cells | at most 96,000 | 54,674 | 54,775 (51,438 synthesized) |
+| equal to release 1.1 with the repair in every cycle | every output and macro input | proved against release 1.1 on 9,804 points | proved by induction on all 9,810 points (`make grade-rtl-equiv`); the planted late cache_enable fails it |
+| setup | closed in both modes at SS with OCV | +0.46 ps | +11.9 ps (func, SS, fill_id to way 3's write data); +5,085 ps in shift |
+| hold | closed at SS and FF | +0.62 ps (FF) | +4.5 ps (FF, refill_data[1] to beat_data[1]) |
+| clock tree | macros about 80 ps early, clk and cfg_clk balanced | skew 50.7 ps, slew 43.0 ps | skew 50.6 ps, slew 51.5 ps, clk insertion 446.7 ps at SS, macros 84.9 ps ahead; cfg_clk may arrive 35.6 ps early to 22.1 ps late at its pin |
+| static IR drop | at most 2.4% at virus power | 1.00% (7.02 mV, VSS) | 1.00% (6.97 mV, VSS), at the 1 GHz macro loads |
+| SLVT share | at most 35% of cells | 16.0% | 14.4% |
+| cells | at most 96,000 | 54,775 | 54,673 (51,159 synthesized) |
 | footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
-| power | (virus workload, estimate) | 62.7 mW | 73.6 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (equiv tool row) | SIGNOFF PASS, 31 checks; with `--release` 32, record included, also from a clean clone with all three releases (`release-2-0`) |
+| power | (virus workload, estimate) | 73.6 mW | 74.0 mW |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-2-0`) | SIGNOFF PASS, 31 checks, record written; own reset check pending; the clean `--release` run not yet made |
 
-Setup and hold closed with under 1 ps beyond the limits' 35 ps and 10 ps of uncertainty, and 187 endpoints lie
-within 35 ps of setup at SS, so release 2.0 has no margin of its own. `make signoff` runs the grade's flow at
-eight threads beside release 1.0's at 14, since each is exact only at its fixed count. Their detailed-routing
-steps, release 1.1's ECO stage among them, take turns under one lock (flock on build/flow/detailed_route.lock),
-because each router needs about 30 GB of the machine's 47. A first attempt of `release-2-0` without the lock
-ran out of memory when both routers ran together. With it, the whole run took 4 hours 41 minutes, of which the
-three routing steps took 2 hours 35 minutes one after another, with a peak of 32.4 GB.
+Release 2.0, the grade without the repair, was signed off in runs `grade-route-1` and `release-2-0` (commit
+d01d1f9 holds its hand-off set in handoff/release-2.0/). Release 2.1 supersedes it, and its release notes list
+the three faults under Known faults, as those of releases 1.0 and 1.1 do.
 
 ## Layout of the repository
 
