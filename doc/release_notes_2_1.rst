@@ -10,7 +10,8 @@ refill buffer, and a snoop acknowledge in 3). It supersedes release 2.0. The spe
 set).
 
 In run repair-1 its configuration, signoff/omolon_l1i_1ghz.toml, gave SIGNOFF PASS with 31 checks passed,
-the four planted faults and the 13 committed views among them, and the record written. Of the project's own steps
+the four planted faults and the 13 committed views among them, and the record written. With ``--release``, which
+lets nothing stand open and compares the record, it gave SIGNOFF PASS on the same layout with 32 checks passed. Of the project's own steps
 for it, 12 passed and one failed: the four-state reset check cannot elaborate one line of the repair under Icarus
 (signoff/pending, row grade-reset-x, with its stand-in). The layout was built stage by stage from committed files
 beside releases 1.0 and 1.1, not by one ``make signoff`` from a clean clone, which remains to be run.

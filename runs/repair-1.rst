@@ -164,6 +164,19 @@ SLVT share                                 16.0%             14.4%
 power at the workload (mW)                 73.605            74.021
 =========================================  ================  ================
 
+Release bars
+------------
+
+With the record committed, ``signoff run signoff/omolon_l1i_1ghz.toml --release -j 8 --out
+build/signoff/grade-release`` judged the same layout with the release bars, which let nothing stand open and
+compare the record, from 09:06::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS omolon_l1i_1ghz: 32 passed; not applicable: antenna, levels
+
+A rehearsal of .ci/run on a fresh clone of commit 1683ee8 with an empty HOME passed beside that run: 11 passed,
+0 failed, 18 minutes 2 seconds.
+
 What was not run
 ----------------
 

@@ -188,8 +188,8 @@ in signoff/pending (row grade-reset-x) with its stand-in, the same loop as a gen
 delivered RTL and passing the check. Releases 1.0 and 1.1 were rebuilt and judged in the same build with
 `--release`: release 1.0 gave SIGNOFF PASS (31 checks), release 1.1 SIGNOFF FAIL on its equivalence tool row
 alone, as before, with every other own step passing. The build ran stage by stage from committed files, so one
-`make signoff` with `--release` from a clean clone has not yet run on release 2.1, and release 2.1 is not signed
-off for release until it has.
+`make signoff` with `--release` from a clean clone has not yet run on release 2.1. The same layout with the
+release bars (`--release`, record compared) then gave SIGNOFF PASS with 32 checks passed.
 
 | target | specification (1 GHz limits) | release 2.0 (`grade-route-1`) | release 2.1 (`repair-1`) |
 |---|---|---|---|
@@ -204,7 +204,7 @@ off for release until it has.
 | cells | at most 96,000 | 54,775 | 54,673 (51,159 synthesized) |
 | footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
 | power | (virus workload, estimate) | 73.6 mW | 74.0 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-2-0`) | SIGNOFF PASS, 31 checks, record written; own reset check pending; the clean `--release` run not yet made |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-2-0`) | SIGNOFF PASS, 31 checks with the record written, 32 with `--release`; own reset check pending; the clean `--release` run not yet made |
 
 Release 2.0, the grade without the repair, was signed off in runs `grade-route-1` and `release-2-0` (commit
 d01d1f9 holds its hand-off set in handoff/release-2.0/). Release 2.1 supersedes it, and its release notes list
@@ -272,7 +272,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.1's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (11 minutes 14 seconds in a rehearsal of .ci/run on a fresh clone with an empty HOME, with a flow run beside it) |
+| `make ci` | the test command: signoff lock, design, bench, coverage and mutants; the four-state reset check; the flow through global placement with its checks; early sign-off of the placed database; the floorplan and scan targets; and beside them release 1.1's lock, design and bench on the patched copy, and release 2.1's lock, design, bench, coverage and mutants, its flow through global placement, its floorplan check and its early sign-off, on a fixed split of the 15 cores (18 minutes 2 seconds in a rehearsal of .ci/run on a fresh clone of commit 1683ee8 with an empty HOME, with a sign-off run beside it) |
 | `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS (`make final`, also `make`); `FLOW_VARIANT`, `FQ_DEPTH` and `FLOW_CORES` (default 8) may be set; `make eco` is the ECO stage on the routed database (threshold-voltage swaps for the macro clock lead, setup and hold on the extracted layout, a reroute of the nets on the router's markers, and the scan-input buffers renamed for sign-off) |
 | `make signoff` | the flow to GDS, release 1.1's ECO on it and release 2.1's flow beside them, the hand-off views of all three releases, then `signoff run` and the own checks above for each (scripts/signoff.sh); `SIGNOFF_ARGS=--record` makes `signoff` write its figures to runs/signoff.csv, and `SIGNOFF_RELEASES` (for example `2.1`) judges only the releases named |
 | `make eco-source`, `make eco-synth`, `make eco-patch`, `make eco-stage`, `make eco-final` | release 1.1: the patches of eco/ applied to a copy of rtl/ and tb/ in build/eco/source, its synthesis with the flow's script, the functional patch between the two netlists (eco/netlist_patch.py), the ECO stage on release 1.0's final database (eco/apply.tcl) and the flow's final steps to its GDS |
