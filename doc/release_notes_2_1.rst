@@ -12,8 +12,9 @@ set).
 In run repair-1 its configuration, signoff/omolon_l1i_1ghz.toml, gave SIGNOFF PASS with 31 checks passed,
 the four planted faults and the 13 committed views among them, and the record written. With ``--release``, which
 lets nothing stand open and compares the record, it gave SIGNOFF PASS on the same layout with 32 checks passed. Of the project's own steps
-for it, 12 passed and one failed: the four-state reset check cannot elaborate one line of the repair under Icarus
-(signoff/pending, row grade-reset-x, with its stand-in). The layout was built stage by stage from committed files
+for it, 12 passed and one failed: the four-state reset check could not elaborate the loop of the copy compare in
+l1i_miss under Icarus. The compare is now written out for each way; it synthesizes to a database identical byte
+for byte to run repair-1's, and the check passes on it. The layout was built stage by stage from committed files
 beside releases 1.0 and 1.1, not by one ``make signoff`` from a clean clone, which remains to be run.
 
 The repair
@@ -148,10 +149,6 @@ What is open
 
 * One ``make signoff`` with ``--release`` from a clean clone, which would build all three releases and judge
   them with the release bars, has not run on release 2.1.
-* The four-state reset check fails without a verdict on release 2.1's RTL, because Icarus cannot elaborate the
-  copy compare's loop in l1i_miss (signoff/pending, grade-reset-x). The same loop as a generate loop passes it and
-  is proved equal to the delivered RTL, but rewriting the patch changes the synthesis input and waits for the
-  next layout.
 * Setup at SS closed with +11.9 ps and hold at FF with +4.5 ps beyond the limits' uncertainty, and 140 endpoints
   lie within 35 ps of setup at SS. Any change of tool version, thread count or flow setting must be judged again
   by the full sign-off.

@@ -183,9 +183,11 @@ doc/images/routed_1ghz.png.
 
 In run `repair-1` (runs/repair-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks passed, the
 four planted faults and the 13 committed views among them, with the record written. Of its own steps 12 passed
-and one failed: the four-state reset check cannot elaborate one line of the repair under Icarus, so it stands
-in signoff/pending (row grade-reset-x) with its stand-in, the same loop as a generate loop proved equal to the
-delivered RTL and passing the check. Releases 1.0 and 1.1 were rebuilt and judged in the same build with
+and one failed: the four-state reset check could not elaborate the loop of the repair's copy compare in l1i_miss
+under Icarus. The compare is now written out for each of the four ways. Synthesis of the rewritten repair gives
+a database identical byte for byte to run repair-1's (and a netlist that differs only in source-path
+attributes), so the layout stands, and the check passes on it (14 control outputs known at the end of reset
+and 4 cycles after, run by hand on the rewritten source). Releases 1.0 and 1.1 were rebuilt and judged in the same build with
 `--release`: release 1.0 gave SIGNOFF PASS (31 checks), release 1.1 SIGNOFF FAIL on its equivalence tool row
 alone, as before, with every other own step passing. The build ran stage by stage from committed files, so one
 `make signoff` with `--release` from a clean clone has not yet run on release 2.1. The same layout with the
