@@ -9,13 +9,11 @@ refill buffer, and a snoop acknowledge in 3). It supersedes release 2.0. The spe
 (section Release 2.0), and the integration notes what differs for the integrator (section Release 2.1 hand-off
 set).
 
-In run repair-1 its configuration, signoff/omolon_l1i_1ghz.toml, gave SIGNOFF PASS with 31 checks passed,
-the four planted faults and the 13 committed views among them, and the record written. With ``--release``, which
-lets nothing stand open and compares the record, it gave SIGNOFF PASS on the same layout with 32 checks passed. Of the project's own steps
-for it, 12 passed and one failed: the four-state reset check could not elaborate the loop of the copy compare in
-l1i_miss under Icarus. The compare is now written out for each way; it synthesizes to a database identical byte
-for byte to run repair-1's, and the check passes on it. The layout was built stage by stage from committed files
-beside releases 1.0 and 1.1, not by one ``make signoff`` from a clean clone, which remains to be run.
+Release 2.1 is signed off. In run repair-2, one ``make signoff`` with ``--release`` from a clean clone of commit
+442ec1d built all three releases and judged them with the release bars. Its configuration,
+signoff/omolon_l1i_1ghz.toml, gave SIGNOFF PASS with 32 checks passed, the four planted faults, the 13 committed
+views and the record among them, and all 14 of the project's own steps for it passed. The layout is the one
+that run repair-1 built stage by stage, and every hand-off view came out equal to the committed one.
 
 The repair
 ----------
@@ -68,7 +66,8 @@ locked 1 GHz limits, the same as release 2.0's, with its [frozen] table on relea
 Figures
 -------
 
-Figures of run repair-1 from the signoff command's reports, against release 2.0 as run grade-route-1 judged it.
+Figures of run repair-1 from the signoff command's reports, against release 2.0 as run grade-route-1 judged it. Run
+repair-2 gave the same recorded figures (slack, cells, wire length, power) and cell counts.
 Figures that rest on the typical-only fakeram views or on the specification's macro powers are estimates.
 
 .. list-table::
@@ -147,8 +146,6 @@ own timing, are in the integration notes.
 What is open
 ------------
 
-* One ``make signoff`` with ``--release`` from a clean clone, which would build all three releases and judge
-  them with the release bars, has not run on release 2.1.
 * Setup at SS closed with +11.9 ps and hold at FF with +4.5 ps beyond the limits' uncertainty, and 140 endpoints
   lie within 35 ps of setup at SS. Any change of tool version, thread count or flow setting must be judged again
   by the full sign-off.

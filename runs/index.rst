@@ -117,6 +117,15 @@ cell area without fill, taps and macros. A dash is a figure the run did not reac
      - 0
      - 0
      - 7,512
+   * - repair-2
+     - 442ec1d
+     - make signoff with --release from a clean clone, all three releases: release 2.1 SIGNOFF PASS (32 checks, record compared, 13 views rebuilt equal), own steps 14 of 14; release 1.0 SIGNOFF PASS; release 1.1 SIGNOFF FAIL on equiv alone as before; the layout is repair-1's; the figures here are release 2.1's; see record
+     - +11.9
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 7,490
    * - repair-1
      - 62f9ecf
      - release 2.1, the grade with the repair, to GDS beside releases 1.0 and 1.1 in one build from an empty folder: release 2.1 SIGNOFF PASS (31 checks, record written), own steps 13 of 14 (the four-state reset check cannot elaborate one line under Icarus, pending); release 1.0 SIGNOFF PASS with --release, release 1.1 SIGNOFF FAIL on equiv alone as before; the figures here are release 2.1's; see record
@@ -366,6 +375,7 @@ Records
 
 .. toctree::
 
+   repair-2
    repair-1
    release-2-0
    grade-route-1

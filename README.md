@@ -181,19 +181,17 @@ handoff/release-2.1/, and its release notes are doc/release_notes_2_1.rst. Its l
 one above by `make grade-layout-image IMAGE_RESOLUTION=0.25` from run `repair-1`, is
 doc/images/routed_1ghz.png.
 
-In run `repair-1` (runs/repair-1.rst) the grade's configuration gave **SIGNOFF PASS**, 31 checks passed, the
-four planted faults and the 13 committed views among them, with the record written. Of its own steps 12 passed
-and one failed: the four-state reset check could not elaborate the loop of the repair's copy compare in l1i_miss
-under Icarus. The compare is now written out for each of the four ways. Synthesis of the rewritten repair gives
-a database identical byte for byte to run repair-1's (and a netlist that differs only in source-path
-attributes), so the layout stands, and the check passes on it (14 control outputs known at the end of reset
-and 4 cycles after, run by hand on the rewritten source). Releases 1.0 and 1.1 were rebuilt and judged in the same build with
-`--release`: release 1.0 gave SIGNOFF PASS (31 checks), release 1.1 SIGNOFF FAIL on its equivalence tool row
-alone, as before, with every other own step passing. The build ran stage by stage from committed files, so one
-`make signoff` with `--release` from a clean clone has not yet run on release 2.1. The same layout with the
-release bars (`--release`, record compared) then gave SIGNOFF PASS with 32 checks passed.
+Release 2.1 is signed off. Run `repair-2` (runs/repair-2.rst) was `make signoff FLOW_CORES=14 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--release` in a fresh clone of commit 442ec1d with an empty build folder, 5 hours 7 minutes for
+all three releases. The grade's configuration gave **SIGNOFF PASS** with 32 checks passed, the four planted faults,
+the 13 committed views and the record among them, and all 14 of its own steps passed. Release 1.0 gave SIGNOFF PASS again (31 checks,
+every own step passing). Release 1.1 gave SIGNOFF FAIL on its equivalence tool row alone, as in every run since
+`eco-log-2`, with every other own step passing. The layout is the one that run `repair-1` built stage by stage:
+every hand-off view came out equal to the committed one, and the figures below are the same in both runs. The
+repair's copy compare in l1i_miss is written out for each way since `repair-1`, whose four-state reset check
+could not elaborate the loop form under Icarus. Both forms synthesize to the same database byte for byte.
 
-| target | specification (1 GHz limits) | release 2.0 (`grade-route-1`) | release 2.1 (`repair-1`) |
+| target | specification (1 GHz limits) | release 2.0 (`grade-route-1`) | release 2.1 (`repair-1`, `repair-2`) |
 |---|---|---|---|
 | function | bench passes, coverage, mutants | 12 runs pass | 12 runs pass at 1 GHz on the RTL and on the synthesized and final netlists, the three tests of the repair and four of the review's cases among them; 100% of 408 lines and 206 branches; 29 of 30 mutants and 20 of 20 in control logic caught |
 | throughput, latency | 1 block and 1 snoop lookup a cycle (32 GB/s); hit within 4 cycles; acknowledge within 5 | 1000, 1000 per kcycle; 3; 3 | 1000, 1000 per kcycle; 3; 3 |
@@ -206,7 +204,7 @@ release bars (`--release`, record compared) then gave SIGNOFF PASS with 32 check
 | cells | at most 96,000 | 54,775 | 54,673 (51,159 synthesized) |
 | footprint | release 1.0's outline, pins and pin order | release 1.0's | release 1.0's: frozen ports, pins, pin order and outline pass, the abstract is byte for byte release 1.0's, the feed points equal |
 | power | (virus workload, estimate) | 73.6 mW | 74.0 mW |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-2-0`) | SIGNOFF PASS, 31 checks with the record written, 32 with `--release`; own reset check pending; the clean `--release` run not yet made |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release` from a clean clone (`release-2-0`) | SIGNOFF PASS with `--release` from a clean clone (`repair-2`): 32 checks pass, faults, rebuilt and record included; every own step passes |
 
 Release 2.0, the grade without the repair, was signed off in runs `grade-route-1` and `release-2-0` (commit
 d01d1f9 holds its hand-off set in handoff/release-2.0/). Release 2.1 supersedes it, and its release notes list
