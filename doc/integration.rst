@@ -48,8 +48,8 @@ the following with it, as the interface document requires (sections Resets and S
 
 A configuration reset (cfg_rst_n) alone returns the configuration slave and CONTROL to their reset state, with
 the cache enabled and parity checked, while the cache keeps running. It does not need the core or the cluster to
-be reset. The counters and ERROR_INJECT keep their values, and a command taken in the cycle that first samples
-cfg_rst_n low may be lost or may still act once (interface document, section Resets).
+be reset. The counters and ERROR_INJECT keep their values. A write taken at the cfg_clk edge that first samples
+cfg_rst_n low gets no response but takes effect as the interface document gives (section Resets).
 
 Cluster L2 and snoops
 ---------------------
